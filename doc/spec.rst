@@ -1,0 +1,300 @@
+Kokand-CQM specification
+========================
+
+Kokand-CQM maps scheduler credits to ingress-device queues for one scheduler core of a VOQ egress scheduler. Credits arrive on eight lanes from the leaf partition, at most one per lane per cycle. Each credit names a 14-bit flow and a count of 1 to 3. The unit sorts credits by bank (``flow_id[2:0]``), coalesces credits of one flow while they wait, looks each pending flow up in a flow table and then in a system-port table, and sends one 32-bit credit message per bank per cycle to the fabric transmit block.
+
+The design is built for ASAP7 at 1.0625 GHz (941 ps). It has two levels. The top, ``cqm_top``, holds the ingress, the concentrators, the spine pipelines, the egress registers and the register block. The partition ``cqm_bank`` holds one bank with its eight SRAMs. It is hardened once and placed eight times as ``u_bank0`` to ``u_bank7``. Bank b serves the flows whose ``flow_id[2:0]`` equals b, and knows a flow by its local index ``flow_id[13:3]``.
+
+Ports, register map and data formats are given in Kokand-CQM interface.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 941 ps at SS, 0.63 V, 100 C, with 5% OCV, 30 ps setup and 8 ps hold uncertainty; hold also at FF
+   * - Register clock ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+   * - Scan shift
+     - 10 ns on both clocks, ``scan_en`` at 1
+   * - Latency, credit accepted to message sampled
+     - at most 15 cycles, equal for every bank; the design has 14
+   * - Throughput, credits spread evenly over banks
+     - 8.0 credits per cycle
+   * - Throughput, one hot bank whose flows are pending
+     - 4.0 credits per cycle
+   * - Port delays
+     - credit lanes 425 ps in and out, message lanes 375 ps out, register port 2.0 ns in and out
+   * - Vt mix
+     - SLVT at most 28% of cells; LVT free
+   * - Static IR drop
+     - 3% per rail: 1% inside a bank, 2% at the top
+   * - Bank utilization
+     - 52% at the routed stage, outline fixed at RTL freeze
+
+Pipeline
+--------
+
+A credit is accepted at the rising edge of ``clk`` at which ``crd_valid`` and ``crd_ready`` of its lane are both high. Stage Sk is the work done in the cycle before the k-th edge and the register loaded at that edge, counting the accepting edge as edge 1. The message is loaded into the egress register at edge 14 and sampled by the transmit block at edge 15, so the latency is 14 cycles when nothing contends. Each SRAM counts as one stage, its own address latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Work in the cycle
+     - Register loaded at the edge
+   * - S1
+     - top
+     - none
+     - lane input register
+   * - S2
+     - top
+     - bank decode; count-0 credits dropped
+     - lane FIFO of (lane, bank)
+   * - S3
+     - top
+     - up to four of the bank's eight lane FIFO heads picked, against tokens
+     - concentrator output slots
+   * - S4, S5
+     - top
+     - none
+     - credit spine registers
+   * - S6
+     - bank
+     - none
+     - input register
+   * - S7
+     - bank
+     - oldest four credits of input buffer and S6; match against open entries, the group in S8 and the own group
+     - match register (group and match results); input buffer written
+   * - S8
+     - bank
+     - merge or allocate
+     - coalescing-buffer entries
+   * - S9
+     - bank
+     - head entry issued; flow-table address and chip enable
+     - flow-table SRAM
+   * - S10
+     - bank
+     - half selected, flow entry corrected; port-table address and chip enable
+     - port-table SRAM
+   * - S11
+     - bank
+     - none
+     - port word and flow fields
+   * - S12
+     - bank
+     - port entry corrected; queue and count composed
+     - message output register
+   * - S13
+     - top
+     - none
+     - message spine register
+   * - S14
+     - top
+     - none
+     - egress register beside the lane's pins
+
+Every bank has the same stages, and the top's spine has the same number of registers for every bank, so every bank has a latency of exactly 14 cycles. The spare cycle under the limit of 15 is not spent. Register accesses, a full coalescing buffer and a busy concentrator only add to the latency of the credits that they delay.
+
+Ingress and lane flow control
+-----------------------------
+
+The lane input register (S1) takes ``crd_valid`` and ``crd_data`` of every lane at every edge at which the lane is ready, with no logic in front of it. In the next cycle the credit's bank is decoded and, unless its count is 0, the credit is written into the lane FIFO of (lane, bank). There are 64 lane FIFOs, each four credits deep, each credit 13 bits (local flow index and count).
+
+``crd_ready`` is registered, so the leaf can transfer at the edge after the one that cleared it. Two credits can therefore still arrive after the ready register is computed: the one accepted at the edge that loads it and the one accepted at the next edge. The ready of lane k is loaded with 1 only if, for each of its eight FIFOs, the occupancy after the loading edge (including the write from S1 at that edge, and not counting pops at that edge) plus two is at most four. In steady streaming a FIFO holds one credit after each edge, so ready stays high. Pops at the loading edge are ignored, which only costs a cycle of ready when a FIFO is nearly full.
+
+The rule makes overflow impossible: after the loading edge a FIFO holds at most two, and at most two more credits of the lane can reach it before the rule is applied again.
+
+Concentrators and tokens
+------------------------
+
+Bank b has one concentrator. In each cycle it looks at the heads of the eight lane FIFOs of bank b and picks up to four of them, at most one per lane, in round-robin order starting at the lane after the last lane picked. It picks no more credits than it holds tokens. The picked credits are loaded into S3 as slots 0 to 3, packed from slot 0 in pick order, and each spends one token.
+
+A token stands for one place in the bank's input buffer. The token count resets to 40. The bank reports on ``crd_token`` the number of credits that moved from the input buffer into S7 at the last edge, the report passes two return spine registers, and the concentrator adds it to its count. The count is updated as ``count - picked + returned`` at every edge.
+
+The round trip of a token, from the edge at which it is spent (S3) to the first edge at which it can be spent again, is eight cycles: S4, S5, S6 and S7 on the way out (the bank's token register is loaded with S7), then two return spine registers, the count register, and the next pick. Four credits a cycle therefore need 32 places. The input buffer has 40, which leaves one spare cycle on each path in case placed timing calls for an extra spine register. Without the margin a hot bank would get 3.56 credits per cycle with an extra register on the credit path, and 3.2 with one on both paths.
+
+Input buffer
+------------
+
+The bank's input register (S6) takes the four slots from the spine. The input buffer behind it holds up to 40 credits in arrival order, as four interleaved queues of ten, so that four credits can be written and four read in each cycle. In each cycle in which S7 can advance, the oldest four credits of the buffer and of S6 together move into S7 (packed from slot 0), and the credits of S6 that did not fit are written into the buffer. No credit is lost: the tokens bound the credits in S6 and the buffer together to 40.
+
+Coalescing buffer
+-----------------
+
+The coalescing buffer holds ``CB_DEPTH`` entries (a parameter of ``cqm_bank``, 16 to 48) in allocation order, as a circular queue with a head and a tail. An entry has a valid bit, an open bit, an 11-bit local flow index and a 4-bit count of pending credits (1 to 15). An open entry can still take credits; a flow has at most one open entry, and any number of closed ones.
+
+S7 (match). The group of up to four credits taken from the input buffer and S6 compares each flow with every valid open entry, with the flows of the group in S8 (the group held in the match register, whose merge is computed in the same cycle), and with the lower-numbered credits of its own group. The group and the results are loaded into the match register at the edge at which the group in S8 leaves it.
+
+S8 (merge or allocate). The credits of one flow in the group are summed into the lowest-numbered of them (at most 12). For each such sum the flow's open entry is found as follows:
+
+1. If the flow matched a credit of the group that was in S8 one cycle earlier, that group's outcome decides: the open entry it left for the flow, or none if it closed the flow's entry without a new one.
+2. Otherwise the entry matched in S7, if it is still valid and open.
+3. An entry that S9 issues in the current cycle is treated as absent.
+
+The sum fills the open entry up to 15 credits. A remainder is allocated as a new open entry at the tail, and an entry that reaches 15 is closed. A flow with no open entry allocates its whole sum. A group thus needs at most one merge and one allocation per flow.
+
+The group waits in S8 while the number of free entries, counted before the current cycle's issue, is less than the group's allocations. A group with no allocation never waits. While it waits, the next group and the input buffer hold, no tokens are returned, and the outcome is recomputed every cycle, since an entry can be issued meanwhile. Allocations go to the tail in slot order.
+
+S9 (issue). In every cycle in which the buffer holds an entry and no register access holds the slot, the head entry is issued: its flow index drives the flow-table address, its count goes down the lookup pipeline, and the entry is freed at the edge. An entry allocated at an edge can be issued in the next cycle.
+
+Hazards and outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Test
+   * - Merge into the entry issued in the same cycle
+     - Treated as absent; the whole sum is allocated
+     - bench run ``test=hot``
+   * - Entry matched in S7 is issued before S8
+     - It is no longer valid; the whole sum is allocated
+     - bench run ``test=hot``
+   * - Flow allocated, merged or closed by the group ahead
+     - The group ahead's outcome is used
+     - bench run ``test=hot``
+   * - Several credits of one flow in a group
+     - Summed into one merge and at most one allocation
+     - bench run ``test=workload`` (hot phase, pattern X, X, X, Y)
+   * - An entry reaches 15 credits
+     - Filled to 15, closed; remainder allocated
+     - bench run ``test=hot``
+   * - Buffer full
+     - The group waits; merges of a group without allocation pass
+     - bench runs ``test=hot`` and ``test=reset_core``
+
+With count-3 credits in groups of X, X, X, Y over pending flows, X needs an allocation about every 15/9 groups and Y every 5, about 0.8 allocations a cycle against one issue, so the buffer does not fill and the bank takes four credits per cycle. The depth sets how many distinct flows a bank holds before it pushes back, not the throughput.
+
+Lookup
+------
+
+The flow table of a bank holds 2,048 entries in four 256x64 SRAMs, two 32-bit codewords a word. Local index i is in macro ``i[10:9]``, word ``i[8:1]``, half ``i[0]`` (half 0 in bits 31 to 0). The port table holds 1,024 entries in four 256x34 SRAMs, one codeword a word; port p is in macro ``p[9:8]``, word ``p[7:0]``. Each bank keeps a full replica of the port table.
+
+S9 drives the flow-table address and the chip enable of one macro. In S10 the word is taken from that macro's output, the half is selected and corrected, and ``sys_port`` drives the port-table address. In S11 the port word is registered with the flow fields, and in S12 the port entry is corrected, the queue and count are composed, and the message is loaded into the bank's output register. An uncorrectable flow entry or port entry gives no message, and its credits are lost and counted.
+
+The queue is ``(voq_base + queue_offset) mod 8192``. The count is the entry's pending credits times ``worth + 1``, at most 15 times 16, which is 240.
+
+Error correction
+----------------
+
+Both tables use an extended Hamming code. In a codeword c, bit 0 is the overall parity bit, which makes the XOR of all bits 0. Bit j, for j a power of two, is the check bit for the positions whose index has that bit set. The data bits fill the other positions from the lowest upwards, data bit 0 at position 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Data bits
+     - Check positions
+     - Overall parity
+   * - flow entry (32,26)
+     - 26
+     - 1, 2, 4, 8, 16
+     - bit 0
+   * - port entry (34,27)
+     - 27
+     - 1, 2, 4, 8, 16, 32
+     - bit 0
+
+On a read the syndrome s is the XOR of the indices of all set bits in positions 1 and up, and p is the XOR of all bits. With s = 0 and p = 0 the word is clean. With p = 1 and s inside the codeword (s = 0 meaning bit 0) a single error is corrected by inverting bit s. Any other case is uncorrectable: s not 0 and p = 0 (two errors), or p = 1 with s outside the codeword.
+
+Register block
+--------------
+
+The register port's request is registered in ``reg_clk`` under ``reg_rst_n``. The register side runs three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves when
+     - Action
+   * - idle
+     - ``reg_req`` seen high and the synchronized done low
+     - capture address, direction and data; raise the request level
+   * - busy
+     - synchronized done high
+     - lower the request level; capture the core's read data into ``reg_rdata``; raise ``reg_ack``
+   * - acknowledge
+     - ``reg_req`` seen low
+     - lower ``reg_ack``
+
+The request level passes a two-stage synchronizer into ``clk``. The core side starts an access when the synchronized level is high and its done level is low, taking the captured address, direction and data; they are stable because the register side holds them while the level is high. The core side sends the command over the cfg bus, through two spine registers, to the addressed bank, or to every bank for a port-table write, waits for ``cfg_done`` from each addressed bank (two return spine registers) and loads the read data into a read-data register that no reset clears. It then raises done, which passes a two-stage synchronizer into ``reg_clk``. Done falls when the synchronized request level is low.
+
+If the synchronized request level falls while an access is under way, the register side was reset: the access runs to its end and done stays low, so no acknowledge follows. A request level that is high when the core side is idle and done is low is a new request. The control register and the injection register lie in the core side.
+
+Register accesses reach a bank at the S9 slot with priority over lookups. A flow-table write reads the 64-bit word in one slot and writes it back in the next with the addressed half replaced by the new codeword and the other half exactly as read. A port-table access holds the S9 slot so that the port SRAM is free in S10, and reads or writes it then. Slot costs are in Kokand-CQM interface.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously at the pins. Each passes a reset synchronizer of two of the kit's asynchronous-reset flip-flops (``cqm_reset_sync``), kept off the scan chains. Every other flip-flop resets synchronously.
+
+The core reset then passes one further register stage at the top, copied for the top's own logic and for each bank's ``rst_n`` port, and one more stage: the top's second stage for its own logic, and the bank's input register for the bank's logic. The top and every bank therefore enter and leave reset on the same edge.
+
+``crd_ready`` and ``msg_valid`` are each the AND of their register and of the core synchronizer output and both core reset stages of the top. They fall as soon as ``rst_n`` falls, and open only when the last stage has released, so no credit is taken and no message is shown at the first edge of a reset, while any stage is in reset, or from a pipeline that has not been cleared. ``reg_ack`` is likewise the AND of its register and the register-side synchronizer output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n`` alone
+     - ``crd_ready`` and ``msg_valid`` low. Lane FIFOs, input buffers, coalescing buffers, lookup pipelines and ECC counters are cleared, token counts set to 40, the injection register cleared. A register request is held without acknowledge; an access under way is abandoned.
+     - A request still held is executed from its captured fields and acknowledged. Tables keep their contents.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` low, no request taken, the request level low.
+     - An access that the core side had started runs to its end without acknowledge. A request raised in the first cycle after release is taken as a new one and acknowledged once done has fallen.
+
+No reset clears a table or the read-data register.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge, above bank 5, drops on M7 to a root buffer at the middle of the spine, and runs along the spine symmetrically, with one tap for each bank's clock pin balanced against the bank's insertion delay from its timing model. SRAM clock pins hang on the register tree. ``reg_clk`` has a small tree in the register block. Clock gates are the kit's ICG behind ``cqm_clock_gate``, with the test enable on ``scan_en``. They gate the lane FIFO storage and the input buffer storage.
+
+Scan
+----
+
+Flip-flops are swapped to scan flip-flops (SDFH) after floorplanning and stitched by placement. No chain crosses a clock domain or includes a synchronizer or reset-synchronizer flip-flop. A bank has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has four core chains and one ``reg_clk`` chain on ``scan_in[4:0]`` and ``scan_out[4:0]``, and bank b's chains on ``scan_in[4b+8:4b+5]`` and ``scan_out[4b+8:4b+5]``, 37 in all. In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The bank is about 100 um wide and 144 um tall. Its outline is fixed at RTL freeze so that standard cells, taps and macros fill 52% of it at the routed stage. All signal pins are on one 100 um edge, north in R0, with ``clk`` at its middle, so the bank serves in R0 below the spine and in MX above it. The macros stand in two rows of four along the far edge, their pin edges facing logic channels. The flow-table to port-table path sits between the macro pins, and the input buffer and coalescing buffer lie between it and the pin edge. Banks route on M1 to M6 and have their supply pins on M6.
+
+The top's bounding box is about 545 by 325 um, with the southeast notch (about 218 by 146 um) left to the fabric transmit block. Banks 0 to 2 stand in R0 below the spine, banks 3 to 7 in MX above it, with channels of at most 12 um between them. The spine, about 34 um tall, holds the ingress at its west end, the credit and token spine registers along it, and the register block. Credit lanes enter on the west edge, the register port and ``clk`` on the north edge. Messages of banks 3 to 7 leave through the notch's north edge, those of banks 0 to 2 through its west edge, down the egress channel. The top routes signals on M1 to M7, crosses banks only on M7, and keeps M8 and M9 for power, fed from M9 bump sites.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Lane FIFO depth
+     - two credits in flight after ready is computed, plus one held and one being read
+     - 4
+   * - Input buffer
+     - 4 credits a cycle over an 8-cycle token round trip, plus a spare cycle on each path
+     - 40
+   * - Token count at reset
+     - equal to the input buffer
+     - 40
+   * - Message count
+     - 15 credits times a worth of 16
+     - at most 240
+   * - Top scan chains
+     - 4 core, 1 ``reg_clk``, 4 in each of 8 banks
+     - 37
