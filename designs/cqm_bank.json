@@ -1,0 +1,68 @@
+{
+  "top": "cqm_bank",
+  "files": [
+    "rtl/cqm_pkg.sv",
+    "rtl/cqm_clock_gate.sv",
+    "rtl/cqm_sync.sv",
+    "rtl/cqm_reset_sync.sv",
+    "rtl/cqm_flow_ram.sv",
+    "rtl/cqm_port_ram.sv",
+    "rtl/cqm_ecc_counters.sv",
+    "rtl/cqm_bank_input.sv",
+    "rtl/cqm_coalesce.sv",
+    "rtl/cqm_lookup.sv",
+    "rtl/cqm_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cqm_top_tb",
+    "files": [
+      "rtl/cqm_pipe.sv",
+      "rtl/cqm_lane_fifo.sv",
+      "rtl/cqm_ingress.sv",
+      "rtl/cqm_concentrator.sv",
+      "rtl/cqm_reg_port.sv",
+      "rtl/cqm_reg_block.sv",
+      "rtl/cqm_reset_ctrl.sv",
+      "rtl/cqm_top.sv",
+      "tb/cqm_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cqm_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "constraints/cqm_bank.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
