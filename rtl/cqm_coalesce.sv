@@ -1,0 +1,232 @@
+module cqm_coalesce #(
+  parameter int CB_DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic [3:0]  group_valid,
+  input  logic [43:0] group_flow,
+  input  logic [7:0]  group_count,
+  output logic        advance,
+  input  logic        slot_hold,
+  output logic        issue_valid,
+  output logic [10:0] issue_flow,
+  output logic [3:0]  issue_count
+);
+
+  // wide enough for the largest legal depth
+  localparam int FREE_BITS = 6;
+
+  // entries
+  logic [CB_DEPTH-1:0]  entry_valid;
+  logic [CB_DEPTH-1:0]  entry_open;
+  logic [10:0]          entry_flow [CB_DEPTH];
+  logic [3:0]           entry_count [CB_DEPTH];
+  logic [CB_DEPTH-1:0]  head;
+  logic [CB_DEPTH-1:0]  tail;
+  logic [FREE_BITS-1:0] free_count;
+  logic                 pending;
+
+  // match register
+  logic [3:0]           match_lead;
+  logic [10:0]          match_flow [4];
+  logic [3:0]           match_sum [4];
+  logic [CB_DEPTH-1:0]  match_target [4];
+
+  // S7
+  logic [10:0]          slot_flow [4];
+  logic [1:0]           slot_count [4];
+  logic [3:0]           same_flow [4];
+  logic [3:0]           slot_lead;
+  logic [3:0]           slot_sum [4];
+  logic [CB_DEPTH-1:0]  slot_hit [4];
+  logic [3:0]           slot_ahead [4];
+  logic [CB_DEPTH-1:0]  target_next [4];
+
+  // S8
+  logic [CB_DEPTH-1:0]  issue_now;
+  logic [CB_DEPTH-1:0]  effective [4];
+  logic [3:0]           hit;
+  logic [3:0]           base [4];
+  logic [4:0]           total [4];
+  logic [3:0]           closing;
+  logic [3:0]           overflow;
+  logic [3:0]           allocate;
+  logic [3:0]           merged_count [4];
+  logic [3:0]           new_count [4];
+  logic [1:0]           rank [4];
+  logic [2:0]           allocations;
+  logic                 stall;
+  logic [CB_DEPTH-1:0]  tail_rotated [5];
+  logic [CB_DEPTH-1:0]  place [4];
+  logic [CB_DEPTH-1:0]  outcome [4];
+  logic [FREE_BITS-1:0] free_next;
+
+  // S9 issue
+  assign issue_valid = pending & ~slot_hold;
+  assign issue_now = head & {CB_DEPTH{issue_valid}};
+
+  always_comb begin
+    issue_flow = '0;
+    issue_count = '0;
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
+      issue_flow = issue_flow | ({11{head[entry]}} & entry_flow[entry]);
+      issue_count = issue_count | ({4{head[entry]}} & entry_count[entry]);
+    end
+  end
+
+  // S7 own group
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_flow[slot] = group_flow[11*slot +: 11];
+      slot_count[slot] = group_count[2*slot +: 2];
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int other = 0; other < 4; other++)
+        same_flow[slot][other] = slot_flow[slot] == slot_flow[other];
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_lead[slot] = group_valid[slot];
+      slot_sum[slot] = {2'b00, slot_count[slot]};
+      for (int lower = 0; lower < slot; lower++)
+        slot_lead[slot] = slot_lead[slot] & ~same_flow[slot][lower];
+      for (int upper = slot + 1; upper < 4; upper++)
+        slot_sum[slot] = slot_sum[slot] + 4'({2{group_valid[upper] & same_flow[upper][slot]}} & slot_count[upper]);
+    end
+  end
+
+  // S7 match against open entries and the group in S8
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int entry = 0; entry < CB_DEPTH; entry++)
+        slot_hit[slot][entry] = entry_valid[entry] & entry_open[entry] & ~issue_now[entry] & (entry_flow[entry] == slot_flow[slot]);
+      for (int ahead = 0; ahead < 4; ahead++)
+        slot_ahead[slot][ahead] = match_lead[ahead] & (slot_flow[slot] == match_flow[ahead]);
+    end
+  end
+
+  // S8 merge
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      effective[slot] = match_target[slot] & entry_valid & ~issue_now;
+      hit[slot] = |effective[slot];
+      base[slot] = '0;
+      for (int entry = 0; entry < CB_DEPTH; entry++)
+        base[slot] = base[slot] | ({4{effective[slot][entry]}} & entry_count[entry]);
+      total[slot] = {1'b0, base[slot]} + {1'b0, match_sum[slot]};
+      closing[slot] = total[slot] >= 5'd15;
+      overflow[slot] = total[slot][4];
+      allocate[slot] = match_lead[slot] & (~hit[slot] | overflow[slot]);
+      merged_count[slot] = closing[slot] ? 4'd15 : total[slot][3:0];
+      new_count[slot] = overflow[slot] ? total[slot][3:0] + 4'd1 : match_sum[slot];
+    end
+  end
+
+  // S8 allocate, in slot order from the tail
+  always_comb begin
+    allocations = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      rank[slot] = allocations[1:0];
+      allocations = allocations + 3'(allocate[slot]);
+    end
+    stall = {3'b000, allocations} > free_count;
+
+    for (int step = 0; step < 5; step++) begin
+      for (int entry = 0; entry < CB_DEPTH; entry++)
+        tail_rotated[step][entry] = tail[(entry + CB_DEPTH - step) % CB_DEPTH];
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      place[slot] = {CB_DEPTH{allocate[slot]}} & tail_rotated[{1'b0, rank[slot]}];
+      outcome[slot] = place[slot] | (effective[slot] & {CB_DEPTH{~closing[slot]}});
+    end
+  end
+
+  assign advance = ~stall;
+
+  // a flow also held by the group in S8 takes the entry that group leaves
+  // open, so the next S8 reads a single target per slot
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      target_next[slot] = slot_hit[slot];
+      if (|slot_ahead[slot]) begin
+        target_next[slot] = '0;
+        for (int ahead = 0; ahead < 4; ahead++)
+          target_next[slot] = target_next[slot] | ({CB_DEPTH{slot_ahead[slot][ahead]}} & outcome[ahead]);
+      end
+      target_next[slot] = target_next[slot] & {CB_DEPTH{slot_lead[slot]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      match_lead <= '0;
+    else if (advance)
+      match_lead <= slot_lead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        match_flow[slot] <= slot_flow[slot];
+        match_sum[slot] <= slot_sum[slot];
+        match_target[slot] <= target_next[slot];
+      end
+    end
+  end
+
+  // entry updates
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
+      if (!reset_n)
+        entry_valid[entry] <= 1'b0;
+      else if (advance && (place[0][entry] | place[1][entry] | place[2][entry] | place[3][entry]))
+        entry_valid[entry] <= 1'b1;
+      else if (issue_now[entry])
+        entry_valid[entry] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int entry = 0; entry < CB_DEPTH; entry++) begin
+          if (place[slot][entry]) begin
+            entry_open[entry] <= 1'b1;
+            entry_flow[entry] <= match_flow[slot];
+            entry_count[entry] <= new_count[slot];
+          end
+          if (effective[slot][entry]) begin
+            entry_open[entry] <= ~closing[slot];
+            entry_count[entry] <= merged_count[slot];
+          end
+        end
+      end
+    end
+  end
+
+  // pointers and free count
+  always_comb begin
+    free_next = free_count + FREE_BITS'(issue_valid);
+    if (advance)
+      free_next = free_next - FREE_BITS'(allocations);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= CB_DEPTH'(1);
+      tail <= CB_DEPTH'(1);
+      free_count <= FREE_BITS'(CB_DEPTH);
+      pending <= 1'b0;
+    end else begin
+      if (issue_valid)
+        head <= {head[CB_DEPTH-2:0], head[CB_DEPTH-1]};
+      if (advance)
+        tail <= tail_rotated[allocations];
+      free_count <= free_next;
+      pending <= free_next != FREE_BITS'(CB_DEPTH);
+    end
+  end
+
+endmodule
