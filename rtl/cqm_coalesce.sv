@@ -26,11 +26,14 @@ module cqm_coalesce #(
   logic [FREE_BITS-1:0] free_count;
   logic                 pending;
 
-  // match register
+  // match register, with the target entry's state carried beside it
   logic [3:0]           match_lead;
   logic [10:0]          match_flow [4];
   logic [3:0]           match_sum [4];
   logic [CB_DEPTH-1:0]  match_target [4];
+  logic [3:0]           match_alive;
+  logic [3:0]           match_at_head;
+  logic [3:0]           match_base [4];
 
   // S7
   logic [10:0]          slot_flow [4];
@@ -39,17 +42,22 @@ module cqm_coalesce #(
   logic [3:0]           slot_lead;
   logic [3:0]           slot_sum [4];
   logic [CB_DEPTH-1:0]  slot_hit [4];
+  logic [3:0]           slot_alive;
+  logic [3:0]           slot_at_head;
+  logic [3:0]           slot_base [4];
   logic [3:0]           slot_ahead [4];
   logic [CB_DEPTH-1:0]  target_next [4];
+  logic [3:0]           alive_next;
+  logic [3:0]           at_head_next;
+  logic [3:0]           base_next [4];
 
   // S8
   logic [CB_DEPTH-1:0]  issue_now;
-  logic [CB_DEPTH-1:0]  effective [4];
+  logic [CB_DEPTH-1:0]  head_next;
   logic [3:0]           hit;
-  logic [3:0]           base [4];
   logic [4:0]           total [4];
-  logic [3:0]           closing;
-  logic [3:0]           overflow;
+  logic [3:0]           reach;
+  logic [3:0]           full;
   logic [3:0]           allocate;
   logic [3:0]           merged_count [4];
   logic [3:0]           new_count [4];
@@ -57,8 +65,15 @@ module cqm_coalesce #(
   logic [2:0]           allocations;
   logic                 stall;
   logic [CB_DEPTH-1:0]  tail_rotated [5];
+  logic [3:0]           tail_at_head;
+  logic [3:0]           target_at_head;
   logic [CB_DEPTH-1:0]  place [4];
-  logic [CB_DEPTH-1:0]  outcome [4];
+  logic [CB_DEPTH-1:0]  placed;
+  logic [CB_DEPTH-1:0]  merging [4];
+  logic [CB_DEPTH-1:0]  outcome_target [4];
+  logic [3:0]           outcome_alive;
+  logic [3:0]           outcome_at_head;
+  logic [3:0]           outcome_count [4];
   logic [FREE_BITS-1:0] free_next;
 
   // S9 issue
@@ -97,29 +112,33 @@ module cqm_coalesce #(
   end
 
   // S7 match against open entries and the group in S8
+  assign head_next = issue_valid ? {head[CB_DEPTH-2:0], head[CB_DEPTH-1]} : head;
+
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       for (int entry = 0; entry < CB_DEPTH; entry++)
         slot_hit[slot][entry] = entry_valid[entry] & entry_open[entry] & ~issue_now[entry] & (entry_flow[entry] == slot_flow[slot]);
+      slot_alive[slot] = |slot_hit[slot];
+      slot_at_head[slot] = |(slot_hit[slot] & head_next);
+      slot_base[slot] = '0;
+      for (int entry = 0; entry < CB_DEPTH; entry++)
+        slot_base[slot] = slot_base[slot] | ({4{slot_hit[slot][entry]}} & entry_count[entry]);
       for (int ahead = 0; ahead < 4; ahead++)
         slot_ahead[slot][ahead] = match_lead[ahead] & (slot_flow[slot] == match_flow[ahead]);
     end
   end
 
-  // S8 merge
+  // S8 merge, decided from the match register alone
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      effective[slot] = match_target[slot] & entry_valid & ~issue_now;
-      hit[slot] = |effective[slot];
-      base[slot] = '0;
-      for (int entry = 0; entry < CB_DEPTH; entry++)
-        base[slot] = base[slot] | ({4{effective[slot][entry]}} & entry_count[entry]);
-      total[slot] = {1'b0, base[slot]} + {1'b0, match_sum[slot]};
-      closing[slot] = total[slot] >= 5'd15;
-      overflow[slot] = total[slot][4];
-      allocate[slot] = match_lead[slot] & (~hit[slot] | overflow[slot]);
-      merged_count[slot] = closing[slot] ? 4'd15 : total[slot][3:0];
-      new_count[slot] = overflow[slot] ? total[slot][3:0] + 4'd1 : match_sum[slot];
+      hit[slot] = match_alive[slot] & ~(match_at_head[slot] & issue_valid);
+      total[slot] = {1'b0, match_base[slot]} + {1'b0, match_sum[slot]};
+      reach[slot] = total[slot] >= 5'd15;
+      full[slot] = total[slot][4];
+      allocate[slot] = match_lead[slot] & (~hit[slot] | full[slot]);
+      merged_count[slot] = reach[slot] ? 4'd15 : total[slot][3:0];
+      new_count[slot] = hit[slot] ? total[slot][3:0] + 4'd1 : match_sum[slot];
+      merging[slot] = match_target[slot] & {CB_DEPTH{hit[slot]}};
     end
   end
 
@@ -137,33 +156,64 @@ module cqm_coalesce #(
         tail_rotated[step][entry] = tail[(entry + CB_DEPTH - step) % CB_DEPTH];
     end
 
+    placed = '0;
     for (int slot = 0; slot < 4; slot++) begin
       place[slot] = {CB_DEPTH{allocate[slot]}} & tail_rotated[{1'b0, rank[slot]}];
-      outcome[slot] = place[slot] | (effective[slot] & {CB_DEPTH{~closing[slot]}});
+      placed = placed | place[slot];
     end
   end
 
   assign advance = ~stall;
 
-  // a flow also held by the group in S8 takes the entry that group leaves
-  // open, so the next S8 reads a single target per slot
+  // entry each S8 flow leaves open, for a later group of the same flow
+  always_comb begin
+    for (int step = 0; step < 4; step++)
+      tail_at_head[step] = |(tail_rotated[step] & head_next);
+    for (int slot = 0; slot < 4; slot++) begin
+      target_at_head[slot] = |(match_target[slot] & head_next);
+      outcome_target[slot] = place[slot] | (merging[slot] & {CB_DEPTH{~reach[slot]}});
+      outcome_alive[slot] = allocate[slot] | (hit[slot] & ~reach[slot]);
+      outcome_count[slot] = allocate[slot] ? new_count[slot] : merged_count[slot];
+      outcome_at_head[slot] = allocate[slot] ? tail_at_head[rank[slot]] : target_at_head[slot];
+    end
+  end
+
+  // a flow also held by the group in S8 takes that group's outcome, so the
+  // next S8 sees one target per flow
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       target_next[slot] = slot_hit[slot];
+      alive_next[slot] = slot_alive[slot];
+      at_head_next[slot] = slot_at_head[slot];
+      base_next[slot] = slot_base[slot];
       if (|slot_ahead[slot]) begin
         target_next[slot] = '0;
-        for (int ahead = 0; ahead < 4; ahead++)
-          target_next[slot] = target_next[slot] | ({CB_DEPTH{slot_ahead[slot][ahead]}} & outcome[ahead]);
+        alive_next[slot] = 1'b0;
+        at_head_next[slot] = 1'b0;
+        base_next[slot] = '0;
+        for (int ahead = 0; ahead < 4; ahead++) begin
+          target_next[slot] = target_next[slot] | ({CB_DEPTH{slot_ahead[slot][ahead]}} & outcome_target[ahead]);
+          alive_next[slot] = alive_next[slot] | (slot_ahead[slot][ahead] & outcome_alive[ahead]);
+          at_head_next[slot] = at_head_next[slot] | (slot_ahead[slot][ahead] & outcome_at_head[ahead]);
+          base_next[slot] = base_next[slot] | ({4{slot_ahead[slot][ahead]}} & outcome_count[ahead]);
+        end
       end
-      target_next[slot] = target_next[slot] & {CB_DEPTH{slot_lead[slot]}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       match_lead <= '0;
-    else if (advance)
+      match_alive <= '0;
+      match_at_head <= '0;
+    end else if (advance) begin
       match_lead <= slot_lead;
+      match_alive <= alive_next & slot_lead;
+      match_at_head <= at_head_next;
+    end else begin
+      match_alive <= hit;
+      match_at_head <= target_at_head;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -172,6 +222,7 @@ module cqm_coalesce #(
         match_flow[slot] <= slot_flow[slot];
         match_sum[slot] <= slot_sum[slot];
         match_target[slot] <= target_next[slot];
+        match_base[slot] <= base_next[slot];
       end
     end
   end
@@ -181,26 +232,26 @@ module cqm_coalesce #(
     for (int entry = 0; entry < CB_DEPTH; entry++) begin
       if (!reset_n)
         entry_valid[entry] <= 1'b0;
-      else if (advance && (place[0][entry] | place[1][entry] | place[2][entry] | place[3][entry]))
+      else if (advance && placed[entry])
         entry_valid[entry] <= 1'b1;
       else if (issue_now[entry])
         entry_valid[entry] <= 1'b0;
     end
   end
 
+  // a free entry may take the allocation data while the group waits, which
+  // is harmless and keeps the wait decision off these enables
   always_ff @(posedge clk) begin
-    if (advance) begin
+    for (int entry = 0; entry < CB_DEPTH; entry++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        for (int entry = 0; entry < CB_DEPTH; entry++) begin
-          if (place[slot][entry]) begin
-            entry_open[entry] <= 1'b1;
-            entry_flow[entry] <= match_flow[slot];
-            entry_count[entry] <= new_count[slot];
-          end
-          if (effective[slot][entry]) begin
-            entry_open[entry] <= ~closing[slot];
-            entry_count[entry] <= merged_count[slot];
-          end
+        if (place[slot][entry] && !entry_valid[entry]) begin
+          entry_open[entry] <= 1'b1;
+          entry_flow[entry] <= match_flow[slot];
+          entry_count[entry] <= new_count[slot];
+        end
+        if (advance && merging[slot][entry]) begin
+          entry_open[entry] <= ~reach[slot];
+          entry_count[entry] <= merged_count[slot];
         end
       end
     end
@@ -220,8 +271,7 @@ module cqm_coalesce #(
       free_count <= FREE_BITS'(CB_DEPTH);
       pending <= 1'b0;
     end else begin
-      if (issue_valid)
-        head <= {head[CB_DEPTH-2:0], head[CB_DEPTH-1]};
+      head <= head_next;
       if (advance)
         tail <= tail_rotated[allocations];
       free_count <= free_next;

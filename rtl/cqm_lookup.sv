@@ -236,14 +236,17 @@ module cqm_lookup
   end
 
   // ECC counters
+  logic        counter_clear;
   logic [63:0] counters;
   logic [15:0] counter_value;
+
+  assign counter_clear = counter_access & (command_op == OP_COUNTER_CLEAR);
 
   cqm_ecc_counters u_ecc_counters (
     .clk          (clk),
     .reset_n      (reset_n),
     .increment    (count_event),
-    .clear        (counter_access & (command_op == OP_COUNTER_CLEAR)),
+    .clear        (counter_clear),
     .clear_select (command_addr[1:0]),
     .counters     (counters)
   );
