@@ -92,10 +92,10 @@ module cqm_lookup
   logic        flow_command;
   logic        lookup9;
   logic        flow_read9;
-  logic [3:0]  read_macro9;
-  logic        half9;
+  logic        half;
+  logic [7:0]  read_half9;
   logic [3:0]  credits9;
-  logic [63:0] read_word;
+  logic [31:0] neighbour_code;
 
   assign flow_command = flow_slot | write_back;
   assign flow_write = write_back;
@@ -107,22 +107,26 @@ module cqm_lookup
   end
 
   // the neighbour codeword goes back exactly as read, errors included
-  assign flow_write_data = command_addr[0] ? {flow_code_new, read_word[31:0]} : {read_word[63:32], flow_code_new};
+  assign flow_write_data = command_addr[0] ? {flow_code_new, neighbour_code} : {neighbour_code, flow_code_new};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup9 <= 1'b0;
       flow_read9 <= 1'b0;
-      read_macro9 <= '0;
+      read_half9 <= '0;
     end else begin
       lookup9 <= issue_valid;
       flow_read9 <= flow_slot & (command_op == OP_FLOW_READ);
-      read_macro9 <= flow_enable & {4{~flow_write}};
+      for (int macro = 0; macro < 4; macro++) begin
+        read_half9[2*macro] <= flow_enable[macro] & ~flow_write & ~half;
+        read_half9[2*macro+1] <= flow_enable[macro] & ~flow_write & half;
+      end
     end
   end
 
+  assign half = flow_command ? command_addr[0] : issue_flow[0];
+
   always_ff @(posedge clk) begin
-    half9 <= flow_command ? command_addr[0] : issue_flow[0];
     credits9 <= issue_count;
   end
 
@@ -139,12 +143,15 @@ module cqm_lookup
   logic        flow_bad10;
 
   always_comb begin
-    read_word = '0;
-    for (int macro = 0; macro < 4; macro++)
-      read_word = read_word | ({64{read_macro9[macro]}} & flow_read_data[64*macro +: 64]);
+    flow_code = '0;
+    neighbour_code = '0;
+    for (int macro = 0; macro < 4; macro++) begin
+      flow_code = flow_code | ({32{read_half9[2*macro]}} & flow_read_data[64*macro +: 32]);
+      flow_code = flow_code | ({32{read_half9[2*macro+1]}} & flow_read_data[64*macro+32 +: 32]);
+      neighbour_code = neighbour_code | ({32{read_half9[2*macro]}} & flow_read_data[64*macro+32 +: 32]);
+      neighbour_code = neighbour_code | ({32{read_half9[2*macro+1]}} & flow_read_data[64*macro +: 32]);
+    end
   end
-
-  assign flow_code = half9 ? read_word[63:32] : read_word[31:0];
   assign flow_entry = flow_decode(flow_code);
 
   assign port_write = port_access & (command_op == OP_PORT_WRITE);
