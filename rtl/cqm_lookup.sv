@@ -152,6 +152,7 @@ module cqm_lookup
       neighbour_code = neighbour_code | ({32{read_half9[2*macro+1]}} & flow_read_data[64*macro +: 32]);
     end
   end
+
   assign flow_entry = flow_decode(flow_code);
 
   assign port_write = port_access & (command_op == OP_PORT_WRITE);
