@@ -49,13 +49,24 @@
   "bench": {
     "top": "cqm_top_tb",
     "files": [
+      "model/cqm_model.sv",
       "tb/cqm_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hot",
+      "+test=backpressure",
+      "+test=reg_rmw",
+      "+test=reg_slots",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_phase",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
