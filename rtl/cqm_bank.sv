@@ -38,7 +38,7 @@ module cqm_bank #(
   logic [43:0] group_flow;
   logic [7:0]  group_count;
   logic        advance;
-  logic        slot_hold;
+  logic        slot_hold_next;
   logic        issue_valid;
   logic [10:0] issue_flow;
   logic [3:0]  issue_count;
@@ -60,16 +60,16 @@ module cqm_bank #(
   cqm_coalesce #(
     .CB_DEPTH (CB_DEPTH)
   ) u_coalesce (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .group_valid (group_valid),
-    .group_flow  (group_flow),
-    .group_count (group_count),
-    .advance     (advance),
-    .slot_hold   (slot_hold),
-    .issue_valid (issue_valid),
-    .issue_flow  (issue_flow),
-    .issue_count (issue_count)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .group_valid    (group_valid),
+    .group_flow     (group_flow),
+    .group_count    (group_count),
+    .advance        (advance),
+    .slot_hold_next (slot_hold_next),
+    .issue_valid    (issue_valid),
+    .issue_flow     (issue_flow),
+    .issue_count    (issue_count)
   );
 
   // lookup pipeline and tables
@@ -90,7 +90,7 @@ module cqm_bank #(
     .issue_valid     (issue_valid),
     .issue_flow      (issue_flow),
     .issue_count     (issue_count),
-    .slot_hold       (slot_hold),
+    .slot_hold_next  (slot_hold_next),
     .cfg_valid       (cfg_valid),
     .cfg_op          (cfg_op),
     .cfg_addr        (cfg_addr),

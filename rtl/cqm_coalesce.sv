@@ -7,7 +7,7 @@ module cqm_coalesce #(
   input  logic [43:0] group_flow,
   input  logic [7:0]  group_count,
   output logic        advance,
-  input  logic        slot_hold,
+  input  logic        slot_hold_next,
   output logic        issue_valid,
   output logic [10:0] issue_flow,
   output logic [3:0]  issue_count
@@ -24,7 +24,6 @@ module cqm_coalesce #(
   logic [CB_DEPTH-1:0]  head;
   logic [CB_DEPTH-1:0]  tail;
   logic [FREE_BITS-1:0] free_count;
-  logic                 pending;
 
   // match register, with the target entry's state carried beside it
   logic [3:0]           match_lead;
@@ -77,7 +76,6 @@ module cqm_coalesce #(
   logic [FREE_BITS-1:0] free_next;
 
   // S9 issue
-  assign issue_valid = pending & ~slot_hold;
   assign issue_now = head & {CB_DEPTH{issue_valid}};
 
   always_comb begin
@@ -269,13 +267,13 @@ module cqm_coalesce #(
       head <= CB_DEPTH'(1);
       tail <= CB_DEPTH'(1);
       free_count <= FREE_BITS'(CB_DEPTH);
-      pending <= 1'b0;
+      issue_valid <= 1'b0;
     end else begin
       head <= head_next;
       if (advance)
         tail <= tail_rotated[allocations];
       free_count <= free_next;
-      pending <= free_next != FREE_BITS'(CB_DEPTH);
+      issue_valid <= (free_next != FREE_BITS'(CB_DEPTH)) & ~slot_hold_next;
     end
   end
 

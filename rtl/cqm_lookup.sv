@@ -7,7 +7,7 @@ module cqm_lookup
   input  logic         issue_valid,
   input  logic [10:0]  issue_flow,
   input  logic [3:0]   issue_count,
-  output logic         slot_hold,
+  output logic         slot_hold_next,
 
   input  logic         cfg_valid,
   input  logic [2:0]   cfg_op,
@@ -62,6 +62,17 @@ module cqm_lookup
   logic port_slot;
   logic port_access;
   logic counter_access;
+  logic flow_slot_next;
+  logic port_slot_next;
+  logic write_back_next;
+
+  assign flow_slot_next = command_valid & (command_op == OP_FLOW_READ || command_op == OP_FLOW_WRITE);
+  assign port_slot_next = command_valid & (command_op == OP_PORT_READ || command_op == OP_PORT_WRITE);
+  assign write_back_next = flow_slot & (command_op == OP_FLOW_WRITE);
+
+  // the coalescing buffer registers its issue from this, so the issue is low
+  // in every cycle in which a step register holds the S9 slot
+  assign slot_hold_next = flow_slot_next | port_slot_next | write_back_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -71,15 +82,13 @@ module cqm_lookup
       port_access <= 1'b0;
       counter_access <= 1'b0;
     end else begin
-      flow_slot <= command_valid & (command_op == OP_FLOW_READ || command_op == OP_FLOW_WRITE);
-      write_back <= flow_slot & (command_op == OP_FLOW_WRITE);
-      port_slot <= command_valid & (command_op == OP_PORT_READ || command_op == OP_PORT_WRITE);
+      flow_slot <= flow_slot_next;
+      write_back <= write_back_next;
+      port_slot <= port_slot_next;
       port_access <= port_slot;
       counter_access <= command_valid & (command_op == OP_COUNTER_READ || command_op == OP_COUNTER_CLEAR);
     end
   end
-
-  assign slot_hold = flow_slot | write_back | port_slot;
 
   // codewords for table writes
   logic [31:0] flow_code_new;
