@@ -37,15 +37,26 @@
       "rtl/cqm_reg_block.sv",
       "rtl/cqm_reset_ctrl.sv",
       "rtl/cqm_top.sv",
+      "model/cqm_model.sv",
       "tb/cqm_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=hot",
+      "+test=backpressure",
+      "+test=reg_rmw",
+      "+test=reg_slots",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_phase",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "instance": "dut.u_bank0"
   },
   "spec": "doc/spec.rst",
   "model": "model/cqm_model.sv",
