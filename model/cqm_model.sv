@@ -310,6 +310,12 @@ package cqm_model;
     int        accepted_total;
     int        delivered_total;
 
+    function new();
+      messages = 0;
+      accepted_total = 0;
+      delivered_total = 0;
+    endfunction
+
     // flows whose lookups give no message; their credits are counted apart
     function void set_silent(flow_id_t flow, bit value);
       silent[flow] = value;

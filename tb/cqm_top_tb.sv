@@ -8,6 +8,10 @@ module cqm_top_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int HOT_FLOWS = 52;
 
+  // the lane ready rule gives a periodic acceptance pattern (six cycles in the hot
+  // bank), so throughput is measured over a whole number of such periods
+  localparam int WINDOW = 600;
+
   // register inputs change this long after the reg_clk edge, inside the port's input budget
   localparam real REG_DRIVE_NS = 0.5;
 
@@ -750,11 +754,11 @@ module cqm_top_tb;
 
     // even spread: lane k carries bank k + t in step t
     for (int k = 0; k < 8; k++)
-      for (int t = 0; t < 700; t++) begin
+      for (int t = 0; t < 900; t++) begin
         bank = (k + t) % 8;
         push(k, bank_flows[bank][$urandom_range(3)], $urandom_range(3, 1));
       end
-    measure_window(150, 400, spread_credits);
+    measure_window(150, WINDOW, spread_credits);
     stop_lanes();
     drain();
 
@@ -762,7 +766,7 @@ module cqm_top_tb;
     for (int k = 0; k < 8; k++)
       for (int t = 0; t < 500; t++)
         push(k, (k % 4 == 3) ? hot_y : hot_x, 3);
-    measure_window(150, 400, hot_credits);
+    measure_window(150, WINDOW, hot_credits);
     stop_lanes();
     drain();
 
@@ -777,8 +781,8 @@ module cqm_top_tb;
     end
     $display("FIGURE latency_min_cycles %0d", latency_min);
     $display("FIGURE latency_max_cycles %0d", latency_max);
-    $display("FIGURE spread_credits_per_cycle %s", per_cycle(spread_credits, 400));
-    $display("FIGURE hot_bank_credits_per_cycle %s", per_cycle(hot_credits, 400));
+    $display("FIGURE spread_credits_per_cycle %s", per_cycle(spread_credits, WINDOW));
+    $display("FIGURE hot_bank_credits_per_cycle %s", per_cycle(hot_credits, WINDOW));
 
     missed = 1'b0;
     for (int b = 0; b < 8; b++)
@@ -786,12 +790,12 @@ module cqm_top_tb;
         $display("bank %0d latency %0d cycles, the specification gives %0d", b, latency[b], LATENCY);
         missed = 1'b1;
       end
-    if (spread_credits < 8 * 400) begin
-      $display("even spread took %0d credits in 400 cycles, short of 8.0 per cycle", spread_credits);
+    if (spread_credits < 8 * WINDOW) begin
+      $display("even spread took %0d credits in %0d cycles, short of 8.0 per cycle", spread_credits, WINDOW);
       missed = 1'b1;
     end
-    if (hot_credits < 4 * 400) begin
-      $display("hot bank took %0d credits in 400 cycles, short of 4.0 per cycle", hot_credits);
+    if (hot_credits < 4 * WINDOW) begin
+      $display("hot bank took %0d credits in %0d cycles, short of 4.0 per cycle", hot_credits, WINDOW);
       missed = 1'b1;
     end
     if (missed)
@@ -807,8 +811,10 @@ module cqm_top_tb;
     port_id_t ports [$];
     flow_id_t pool [$];
     flow_id_t few [$];
-    flow_id_t hot_x;
-    int       hot_bank;
+    flow_id_t    hot_x;
+    int          hot_bank;
+    int unsigned start_cycle;
+    int unsigned start_transfers;
 
     hot_bank = 5;
     ports = '{10'h0a1, 10'h2b2};
@@ -823,8 +829,12 @@ module cqm_top_tb;
     hot_x = few[0];
 
     // distinct flows on every lane fill the coalescing buffer and hold groups
+    start_cycle = cycle;
+    start_transfers = transfers;
     fill_random(8'hff, pool, 90);
     wait_lanes_empty(4000);
+    $display("hot bank with %0d distinct flows: %s credits per cycle", HOT_FLOWS,
+             per_cycle(transfers - start_transfers, cycle - start_cycle));
 
     // a few flows at count 3: entries reach 15 and close
     fill_random(8'hff, few, 60, 3, 3);
@@ -933,6 +943,13 @@ module cqm_top_tb;
       if (lane_stalls[k] != stalls_before[k])
         fail($sformatf("lane %0d stalled %0d times while another bank pushed back",
                        k, lane_stalls[k] - stalls_before[k]));
+    drain();
+
+    // lanes valid at random into the full bank, so that ready moves with every fill of S1
+    for (int k = 0; k < 8; k++)
+      lane_percent[k] = $urandom_range(95, 35);
+    fill_random(8'hff, pool, 100);
+    wait_lanes_empty(6000);
     drain();
 
     // everything at once with lanes valid at random
@@ -1152,7 +1169,10 @@ module cqm_top_tb;
     int       flow_first [$];
     int       flow_second [$];
     int       flow_port [$];
-    bit [31:0] rdata;
+    int       check_positions [$];
+    int       port_positions [$];
+    flow_id_t sweep_flow;
+    port_id_t sweep_port;
 
     // injection register layout
     reg_write(control_address(), 32'hffff_ffff);
@@ -1181,6 +1201,10 @@ module cqm_top_tb;
     flow_first = '{-1, 7, 0, 3, -1, -1, 12, 16, 33, 31};
     flow_second = '{-1, -1, -1, 20, -1, -1, 25, -1, -1, 1};
     flow_port = '{0, 0, 0, 0, 1, 2, 2, 3, 4, 1};
+    check_positions = '{0, 1, 2, 4, 8, 16, 31, 32};
+    port_positions = '{0, 1, 2, 4, 8, 16, 32, 33};
+    sweep_flow = flow_of(2, 3, 200, 1);
+    sweep_port = 10'h3c9;
     foreach (flows[i]) begin
       if (flow_first[i] >= 0 || flow_second[i] >= 0)
         reg_write(control_address(), inject_word(flow_first[i], flow_second[i]));
@@ -1194,6 +1218,27 @@ module cqm_top_tb;
     foreach (ports[i])
       for (int r = i % 2; r < 8; r += 3)
         reg_read(port_address(ports[i], r));
+
+    // codeword layout: a double flip leaves the stored data bits visible in the read,
+    // and a single flip at a check or parity position is corrected
+    for (int position = 0; position < FLOW_CW_BITS; position++) begin
+      reg_write(control_address(), inject_word(position, (position + 11) % FLOW_CW_BITS));
+      add_flow(sweep_flow, ports[0]);
+      reg_read(flow_address(sweep_flow));
+    end
+    for (int position = 0; position < PORT_CW_BITS; position++) begin
+      reg_write(control_address(), inject_word(position, (position + 11) % PORT_CW_BITS));
+      add_port(sweep_port);
+      reg_read(port_address(sweep_port, position % 8));
+    end
+    foreach (check_positions[i]) begin
+      reg_write(control_address(), inject_word(check_positions[i], -1));
+      add_flow(sweep_flow, ports[0]);
+      reg_read(flow_address(sweep_flow));
+      reg_write(control_address(), inject_word(-1, port_positions[i]));
+      add_port(sweep_port);
+      reg_read(port_address(sweep_port, i % 8));
+    end
 
     // lookups one at a time
     foreach (flows[i])
