@@ -375,6 +375,50 @@ proc check_scan {block target settings} {
   if {$scan_flops == 0} {
     fail scan "no scan flip-flop"
   }
+  if {[dict exists $settings SCAN_CHAINS]} {
+    check_chains $block $settings $scan_flops
+  }
+}
+
+# each chain runs from its scan_out bit back to its scan_in bit through SI pins
+proc check_chains {block settings scan_flops} {
+  set on_chains 0
+  for {set chain 0} {$chain < [dict get $settings SCAN_CHAINS]} {incr chain} {
+    set out_port [$block findBTerm "[dict get $settings SCAN_OUT_PORT]\[$chain\]"]
+    set in_name "[dict get $settings SCAN_IN_PORT]\[$chain\]"
+    if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
+      fail chains "no net on scan output $chain"
+      continue
+    }
+    set net [buffered_source [$out_port getNet]]
+    set length 0
+    while {1} {
+      if {$net eq "NULL"} {
+        fail chains "chain $chain is broken after $length flip-flops"
+        break
+      }
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $in_name] >= 0} {
+        break
+      }
+      set flop NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set flop [$iterm getInst]
+        }
+      }
+      if {$flop eq "NULL" || $length > $scan_flops} {
+        fail chains "chain $chain does not lead back to $in_name"
+        break
+      }
+      incr length
+      set net [buffered_source [[$flop findITerm SI] getNet]]
+    }
+    puts "scan chain $chain: $length flip-flops"
+    incr on_chains $length
+  }
+  if {$on_chains != $scan_flops} {
+    fail chains "$on_chains of $scan_flops scan flip-flops are on the chains"
+  }
 }
 
 # inputs; CHECK_EDIT is a script that spoils the database, for negative tests

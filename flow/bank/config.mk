@@ -51,6 +51,11 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_BAND_UM = 2.16
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/report_place_summary.tcl
 
 # clock tree and repair

@@ -45,22 +45,22 @@ proc place_north_row {block names from to y} {
   }
 }
 
-# west of clk: message, credit slots and tokens, reset
-set message [concat msg_valid [bus_bits msg_data 0 31]]
+# west of clk, toward the ingress: credit slots and tokens, reset
 set credits [bus_bits crd_token 0 2]
 for {set slot 0} {$slot < 4} {incr slot} {
   lappend credits "crd_valid\[$slot\]"
   lappend credits {*}[bus_bits crd_count [expr {2 * $slot}] [expr {2 * $slot + 1}]]
   lappend credits {*}[bus_bits crd_flow [expr {11 * $slot}] [expr {11 * $slot + 10}]]
 }
-set west [concat $message {{}} $credits {{}} rst_n]
+set west [concat $credits {{}} rst_n]
 
-# east of clk: register commands and replies, scan
+# east of clk, toward the egress: message, register commands and replies, scan
+set message [concat msg_valid [bus_bits msg_data 0 31]]
 set commands [concat cfg_valid [bus_bits cfg_op 0 2] [bus_bits cfg_addr 0 10] \
   [bus_bits cfg_wdata 0 26] [bus_bits cfg_flip 0 13]]
 set replies [concat cfg_done [bus_bits cfg_rdata 0 31]]
 set scan [concat scan_en [bus_bits scan_in 0 3] [bus_bits scan_out 0 3]]
-set east [concat $commands {{}} $replies {{}} $scan]
+set east [concat $message {{}} $commands {{}} $replies {{}} $scan]
 
 place_north_pin clk $middle $die_top
 place_north_row $block $west [expr {$die_left + $edge_margin}] [expr {$middle - $edge_margin}] $die_top
