@@ -993,10 +993,6 @@ module cqm_top_tb;
 
   // test: reg_rmw
 
-  task automatic rewrite_flow(flow_id_t flow, port_id_t port);
-    add_flow(flow, port);
-  endtask
-
   task automatic test_reg_rmw();
     port_id_t    ports [$];
     flow_id_t    busy [$];
@@ -1037,10 +1033,10 @@ module cqm_top_tb;
         step = 0;
         while (!traffic_done) begin
           case (step % 4)
-            0: rewrite_flow(busy[$urandom_range(busy.size() - 1)], ports[$urandom_range(1)]);
+            0: add_flow(busy[$urandom_range(busy.size() - 1)], ports[$urandom_range(1)]);
             1: reg_read(flow_address(busy[$urandom_range(busy.size() - 1)]));
-            2: rewrite_flow(busy[1], ports[$urandom_range(1)]);
-            default: rewrite_flow(busy[2], ports[$urandom_range(1)]);
+            2: add_flow(busy[1], ports[$urandom_range(1)]);
+            default: add_flow(busy[2], ports[$urandom_range(1)]);
           endcase
           step++;
         end
@@ -1077,7 +1073,7 @@ module cqm_top_tb;
       spaced_credits(neighbour, 1);
       spaced_credits(partner, 1);
       spaced_credits(corrected, 1);
-      rewrite_flow(partner, ports[i % 2]);
+      add_flow(partner, ports[i % 2]);
       reg_read(flow_address(neighbour));
     end
     check_counters(bank);
@@ -1529,7 +1525,7 @@ module cqm_top_tb;
     fork
       background_reads(pool, ports);
       begin
-        for (int i = 0; i < 24; i++) begin
+        for (int i = 0; i < 40; i++) begin
           set_lane_percent($urandom_range(100, 50));
           fill_random(8'hff, pool, 40, 0, 3);
           wait_cycles($urandom_range(120, 20));
@@ -1540,15 +1536,25 @@ module cqm_top_tb;
           endcase
           phase_ps = $urandom_range(9999);
           #(real'(phase_ps) / 1000.0);
-          if (i % 2 == 0)
-            core_reset(low_ns);
-          else
-            reg_reset(low_ns);
+          case (i % 5)
+            0, 2: core_reset(low_ns);
+            1, 3: reg_reset(low_ns);
+            default:
+              // both, released in either order
+              fork
+                core_reset(low_ns);
+                begin
+                  #(real'($urandom_range(3000)) / 1000.0);
+                  reg_reset(real'($urandom_range(20000)) / 1000.0 + 0.05);
+                end
+              join
+          endcase
         end
         background_registers = 1'b0;
       end
     join
     set_lane_percent(100);
+    fill_random(8'hff, pool, 40, 0, 3);
     finish_test();
   endtask
 
