@@ -10,8 +10,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # functional mode holds scan_en low
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # the flow leaves scan_en free so that shift paths get hold repair; it is static around
-  # capture, so its fan-out tree is given two cycles instead of setting the critical path
+  # The flow leaves scan_en free so that shift paths get hold repair. It is static
+  # around capture, and its fan-out tree gets two cycles.
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]
 }

@@ -83,6 +83,29 @@ After stitching, the worst path was the message output ``msg_data[20]`` (+17.4 p
 
 The S10 path from a flow-table read to the port-table address follows at +33.5 ps: 239.8 ps of SRAM clock-to-output, 12 levels of select and correction and a buffer, and 50 ps of SRAM setup.
 
+Clock tree trial
+----------------
+
+The clock tree step was run once on run 5 to try the constraints hook, with no setting of its own. After the tree the hook reads the constraints again, so the port delays take their reference pins, and repairs timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - After the tree and repair
+   * - Setup WNS at SS (placement parasitics)
+     - -1.0 ps, at ``u_port_ram.u_ram2/wd_in[0]``
+   * - Hold WNS at FF
+     - +10.0 ps, after 1,456 hold buffers from 699 failing endpoints
+   * - Clock latency to registers and to clock gates at SS
+     - 313 ps and 149 ps
+   * - Setup skew
+     - 194 ps
+   * - Logic cells and their area
+     - 17,952 and 2,505 um2
+
+The tree builder put the eight SRAMs and the 40 clock gates on one macro tree of 48 sinks and the 1,330 flops on another. That split sets most of the skew, and the hold buffers answer it. Tuning the tree is the next stage's work.
+
 Port paths inside the bank, run 5
 ---------------------------------
 

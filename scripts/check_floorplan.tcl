@@ -45,7 +45,7 @@ proc box_of {rect} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
-# export NAME = value lines of a config.mk; values that make would expand are left out
+# literal export lines of a config.mk, without the values that make would expand
 proc read_settings {path} {
   set settings {}
   set file [open $path]
@@ -421,7 +421,7 @@ proc check_chains {block settings scan_flops} {
   }
 }
 
-# inputs; CHECK_EDIT is a script that spoils the database, for negative tests
+# CHECK_EDIT names a script that spoils the database, for negative tests
 if {[catch {
   foreach name {CHECK_LEVEL CHECK_ODB CHECK_CONFIG} {
     if {![info exists ::env($name)]} {

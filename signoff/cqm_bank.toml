@@ -6,7 +6,7 @@ synth = "build/cqm_bank/results/asap7/cqm_bank/base/1_2_yosys.v"
 odb = "build/cqm_bank/results/asap7/cqm_bank/base/6_final.odb"
 gds = "build/cqm_bank/results/asap7/cqm_bank/base/6_final.gds"
 
-# SRAMs, with behavioural models that replace a word on write
+# SRAMs, with behavioral models that replace a word on write
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
@@ -24,7 +24,7 @@ sdc = ["constraints/cqm_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/cqm_bank.shift.sdc"]
 
-# port budgets: every port is registered on both sides, and the top's side takes the larger share
+# port budgets, the top's side taking the larger share of each registered hop
 [[timing.port]]
 name = "*"
 modes = ["func"]

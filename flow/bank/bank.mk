@@ -28,14 +28,14 @@ BANK_PLACED = $(firstword $(wildcard $(BANK_RESULTS)/3_place.odb) $(BANK_RESULTS
 bank-early:
 	signoff run signoff/cqm_bank.toml --early $(BANK_PLACED) --out build/cqm_bank_early
 
-# keep-outs hold only after legalisation, so the rules are judged on the detailed placement
+# keep-outs hold only after legalization, so the rules are judged on the detailed placement
 BANK_CHECK = CHECK_LEVEL=bank CHECK_ODB=$(BANK_RESULTS)/3_place.odb CHECK_CONFIG=flow/bank/config.mk \
   openroad -no_init -exit scripts/check_floorplan.tcl
 
 bank-check-floorplan: $(BANK_RESULTS)/3_place.odb
 	$(BANK_CHECK) -log $(BANK_WORK)/check_floorplan.log
 
-# the spoilt floorplan must fail with exit code 1, on each rule that it breaks
+# the spoiled floorplan must fail with exit code 1, on each rule that it breaks
 bank-check-floorplan-bad: $(BANK_RESULTS)/3_place.odb
 	CHECK_EDIT=tests/cases/bank_floorplan_bad.tcl $(BANK_CHECK) -log $(BANK_WORK)/check_floorplan_bad.log; \
 	  test $$? -eq 1
@@ -43,7 +43,7 @@ bank-check-floorplan-bad: $(BANK_RESULTS)/3_place.odb
 	  grep -q "^FAIL $$rule:" $(BANK_WORK)/check_floorplan_bad.log || { echo "no $$rule failure"; exit 1; }; \
 	done
 
-# picture of the placed bank, supplies hidden, in 32 colours to stay small
+# picture of the placed bank, supplies hidden, in 32 colors to stay small
 bank-picture: $(BANK_RESULTS)/3_place.odb
 	LAYOUT_ODB=$< PICTURE_PNG=$(BANK_WORK)/place.png PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/common/save_picture.tcl

@@ -29,7 +29,7 @@ proc master_size {master_name} {
 
 set flow_macros [macros_of $block fakeram_256x64]
 set port_macros [macros_of $block fakeram7_256x34]
-lassign [master_size fakeram_256x64] flow_width flow_height
+set flow_width [lindex [master_size fakeram_256x64] 0]
 lassign [master_size fakeram7_256x34] port_width port_height
 
 # The pins of both macros lie on their west edge. Macros stand in pairs across two

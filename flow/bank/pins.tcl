@@ -22,7 +22,7 @@ proc place_north_pin {name x y} {
     -pin_size {0.024 0.384} -force_to_die_boundary
 }
 
-# spreads the names evenly between from and to; an empty name leaves a 1 um gap
+# spreads the names evenly between from and to, with a 1 um gap for an empty name
 proc place_north_row {block names from to y} {
   set gap 1.0
   set gaps [llength [lsearch -all -exact $names {}]]

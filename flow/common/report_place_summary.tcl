@@ -1,4 +1,3 @@
-# slack per corner, size and Vt mix after placement, into the log and REPORTS_DIR
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -1,4 +1,3 @@
-# LAYOUT_ODB to PICTURE_PNG, PICTURE_WIDTH pixels wide, supplies hidden
 read_db $::env(LAYOUT_ODB)
 
 gui::clear_highlights -1

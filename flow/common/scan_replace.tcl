@@ -52,7 +52,7 @@ foreach inst $flops {
     }
   }
   [$scan_flop findITerm SE] connect $enable_net
-  # until the chains are stitched, SI reads the D net, so shift mode adds no path of its own
+  # SI reads the D net until the chains are stitched, which adds no path of its own
   [$scan_flop findITerm SI] connect [dict get $nets D]
 }
 

@@ -1,4 +1,4 @@
-# deliberately broken bank floorplan for scripts/check_floorplan.tcl; every edit breaks one rule
+# a deliberately spoiled bank floorplan, each edit breaking one rule of the floorplan check
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
