@@ -1204,6 +1204,14 @@ module cqm_top_tb;
     foreach (flows[i]) begin
       if (flow_first[i] >= 0 || flow_second[i] >= 0)
         reg_write(control_address(), inject_word(flow_first[i], flow_second[i]));
+
+      // reads and counter accesses leave the injection armed
+      if (i == 3) begin
+        reg_read(port_address(ports[0], 5));
+        reg_read(flow_address(flows[0]));
+        reg_write(counter_address(2, 0), $urandom);
+        reg_read(control_address());
+      end
       add_flow(flows[i], ports[flow_port[i]]);
       reg_read(control_address());
     end
