@@ -254,6 +254,14 @@ proc check_keepouts {block target macros} {
     lappend zones [list [$inst getName] [list [expr {$x0 - $keep_x}] [expr {$y0 - $keep_y}] \
       [expr {$x1 + $keep_x}] [expr {$y1 + $keep_y}]]]
   }
+  foreach row [$block getRows] {
+    set box [box_of [$row getBBox]]
+    foreach zone $zones {
+      if {[overlaps $box [lindex $zone 1]]} {
+        fail keepouts "row [$row getName] enters the keep-out of [lindex $zone 0]"
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} continue
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {

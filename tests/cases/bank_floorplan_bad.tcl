@@ -36,3 +36,8 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# a row of ten sites in the same keep-out (keepouts)
+set site [[lindex [$block getRows] 0] getSite]
+odb::dbRow_create $block spoiled_row $site [expr {[$sram xMax] + 108}] [expr {[$sram yMin] + 5400}] \
+  R0 HORIZONTAL 10 [$site getWidth]
