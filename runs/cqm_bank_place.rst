@@ -60,7 +60,7 @@ Runs
 
 Cell area and counts include 3,060 taps and endcaps, and utilization counts cells, taps and macros (4,309 um2) over the core (14,392 um2). No run was routed, so there is no overflow yet. Global placement ended at an overflow of 0.099 with a weighted routing congestion of 1.022 in runs 4 and 5.
 
-Run 5 has 16,153 logic cells (16,937 after synthesis), 1,786 scan flip-flops and 40 clock gates. The Vt mix is LVT 23.5%, RVT 52.4% and SLVT 24.1%. Synthesis took 1 minute, floorplan 1 minute 15 s and placement 3 minutes 15 s.
+Run 5 has 16,153 logic cells (16,937 after synthesis), 1,786 scan flip-flops and 40 clock gates. The Vt mix is LVT 23.5%, RVT 52.4% and SLVT 24.1%. Synthesis, floorplan and placement take about 1, 1 and 3.5 minutes of tool time.
 
 Causes and fixes
 ----------------
