@@ -58,7 +58,7 @@ Runs
      - 46.4%
      - 8 min
 
-Cell area and counts include 3,060 taps and endcaps, and utilization counts cells, taps and macros (4,309 um2) over the core (14,392 um2). No run was routed, so there is no overflow yet. Global placement ended at an overflow of 0.099 with a weighted routing congestion of 1.022 in runs 4 and 5.
+Cell area and counts include 3,060 taps and endcaps, and utilization counts cells, taps and macros (4,309 um2) over the core (14,392 um2). No run was routed. Global placement ended at an overflow of 0.099 with a weighted routing congestion of 1.022 in runs 4 and 5. A trial global route of run 5 on M2 to M6, with the clock routed as a signal, left no overflow and used 17.2% of the derated tracks (M3 27.8%, M2 23.5%) for 176,482 um of wire.
 
 Run 5 has 16,153 logic cells (16,937 after synthesis), 1,786 scan flip-flops and 40 clock gates. The Vt mix is LVT 23.5%, RVT 52.4% and SLVT 24.1%. Synthesis, floorplan and placement take about 1, 1 and 3.5 minutes of tool time.
 
