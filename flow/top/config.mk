@@ -1,0 +1,66 @@
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = cqm_top
+export DESIGN_NICKNAME = cqm_top
+
+# design: cqm_bank is a black box, and its Liberty views stand for it in timing; the SRAM
+# views only let the bank's RTL elaborate up to that boundary
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SYNTH_BLACKBOXES = cqm_bank
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cqm_top.func.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# bank views
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/cqm_bank/results/asap7/cqm_bank/base
+export BANK_LEF = $(BANK_VIEWS)/cqm_bank.lef
+export ADDITIONAL_LEFS = $(BANK_LEF)
+
+# corners: synthesis maps at the slow one, the back end repairs at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/cqm_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/cqm_bank_fast.lib
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan: the L outline, with the southeast notch left to the fabric transmit block
+export DIE_AREA = 0 0 327 0 327 146 545 146 545 325 0 325
+export CORE_AREA = 1.026 0 325.998 0 325.998 147.15 543.996 147.15 543.996 325 1.026 325
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export UPPER_CHANNEL = 10.0
+export LOWER_CHANNEL = 8.0
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/banks.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/spine.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# scan: synchronizer stages stay plain flip-flops
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_SKIP_INSTANCES = *u_request_sync.* *u_done_sync.*
+
+# routing layers; M8 and M9 carry only the supply
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# cells that the placer pulls toward the north pins over the upper banks come back to the spine
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 170}
