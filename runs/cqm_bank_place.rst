@@ -96,13 +96,13 @@ The clock tree step was run once on run 5 to try the constraints hook, with no s
    * - Setup WNS at SS (placement parasitics)
      - -1.0 ps, at ``u_port_ram.u_ram2/wd_in[0]``
    * - Hold WNS at FF
-     - +10.0 ps, after 1,456 hold buffers from 699 failing endpoints
+     - +10.0 ps, after 1,457 hold buffers from 700 failing endpoints
    * - Clock latency to registers and to clock gates at SS
      - 313 ps and 149 ps
    * - Setup skew
      - 194 ps
    * - Logic cells and their area
-     - 17,952 and 2,505 um2
+     - 17,941 and 2,504 um2
 
 The tree builder put the eight SRAMs and the 40 clock gates on one macro tree of 48 sinks and the 1,330 flops on another. That split sets most of the skew, and the hold buffers answer it. Tuning the tree is the next stage's work.
 
@@ -136,6 +136,6 @@ Not done or not checked
 
 - Clock tree, hold repair, routing, IR drop and DRC are not run. Three input paths miss hold at FF by up to 0.2 ps and ``scan_in[3]`` reaches its first SI 2.5 ps early, which hold repair after the tree will mend.
 - The placer packs the logic at its 0.55 target density north of the flow row and down the east channel, and leaves the west channel empty. Read data of the two west flow SRAMs and addresses of the two west port SRAMs must cross 35 to 50 um to it. Routing has not shown whether that is a problem.
-- SDFH flops cannot be resized, because ``SDF*`` stays in ``DONT_USE_CELLS`` after synthesis. SDFHx1 takes 107 ps from clock to QN at SS on the worst path.
+- Placement cannot resize the SDFH flops, because ``SDF*`` stays in ``DONT_USE_CELLS`` there. SDFHx1 takes 107 ps from clock to QN at SS on the worst path. With ``SDF*`` freed from placement on, slew repair chose RVT SDFHx2 for some flops and one trial placed at -24.0 ps, so the flops are freed only from the clock tree on. The tree trial's repair did not resize any of them.
 - The M5 strap at x = 16.85 um meets the end of the supply pins of ``u_port_ram.u_ram0`` only in part, and pdngen skips those 110 vias (``PDN-0110``). The macro is connected through its other straps.
 - The early sign-off run passes (``SIGNOFF PARTIAL``, 5 checks). Slack, clocks and the port reference pins are judged only by a whole run.

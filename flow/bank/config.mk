@@ -61,4 +61,6 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/report_place_summary.tcl
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts_constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
