@@ -104,7 +104,7 @@ The clock tree step was run once on run 5 to try the constraints hook, with no s
    * - Logic cells and their area
      - 17,941 and 2,504 um2
 
-The tree builder put the eight SRAMs and the 40 clock gates on one macro tree of 48 sinks and the 1,330 flops on another. That split sets most of the skew, and the hold buffers answer it. Tuning the tree is the next stage's work.
+The tree builder put the eight SRAMs and the 40 clock gates on one macro tree of 48 sinks and the registers on another. That split sets most of the skew, and the hold buffers answer it. Tuning the tree is the next stage's work.
 
 Port paths inside the bank, run 5
 ---------------------------------
@@ -134,8 +134,8 @@ The used time counts the setup time and the 30 ps of uncertainty.
 Not done or not checked
 -----------------------
 
-- Clock tree, hold repair, routing, IR drop and DRC are not run. Three input paths miss hold at FF by up to 0.2 ps and ``scan_in[3]`` reaches its first SI 2.5 ps early, which hold repair after the tree will mend.
+- Routing, IR drop and DRC are not run, and the clock tree and hold repair only as the trial above. At placement three input paths miss hold at FF by up to 0.2 ps and ``scan_in[3]`` reaches its first SI 2.5 ps early, which hold repair after the tree will mend.
 - The placer packs the logic at its 0.55 target density north of the flow row and down the east channel, and leaves the west channel empty. Read data of the two west flow SRAMs and addresses of the two west port SRAMs must cross 35 to 50 um to it. Routing has not shown whether that is a problem.
-- Placement cannot resize the SDFH flops, because ``SDF*`` stays in ``DONT_USE_CELLS`` there. SDFHx1 takes 107 ps from clock to QN at SS on the worst path. With ``SDF*`` freed from placement on, slew repair chose RVT SDFHx2 for some flops and one trial placed at -24.0 ps, so the flops are freed only from the clock tree on. The tree trial's repair did not resize any of them.
+- Placement cannot resize the SDFH flops, because ``SDF*`` stays in ``DONT_USE_CELLS`` there. SDFHx1 takes 107 ps from clock to QN at SS on the worst path. With ``SDF*`` freed from placement on, slew repair chose RVT SDFHx2 for some flops and one trial placed at -24.0 ps, so the flops are freed only from the clock tree on. The tree trial's repair resized 9 cells (1 up, 8 Vt swaps).
 - The M5 strap at x = 16.85 um meets the end of the supply pins of ``u_port_ram.u_ram0`` only in part, and pdngen skips those 110 vias (``PDN-0110``). The macro is connected through its other straps.
 - The early sign-off run passes (``SIGNOFF PARTIAL``, 5 checks). Slack, clocks and the port reference pins are judged only by a whole run.
