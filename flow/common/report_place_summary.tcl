@@ -1,3 +1,6 @@
+# cells added by placement and repair get their supplies here, since the flow connects them only at the end
+global_connect
+
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

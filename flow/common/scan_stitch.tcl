@@ -157,3 +157,6 @@ dict for {domain members} $flops {
     error "[llength $members] scan flip-flops clocked by $domain have no chain"
   }
 }
+
+# supplies of the cells that placement added
+global_connect
