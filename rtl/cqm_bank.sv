@@ -1,5 +1,5 @@
 module cqm_bank #(
-  parameter int CB_DEPTH = 32
+  parameter int CB_DEPTH = 46
 ) (
   input  logic        clk,
   input  logic        rst_n,
