@@ -274,6 +274,24 @@ The bank is about 100 um wide and 144 um tall. Its outline is fixed at RTL freez
 
 The top's bounding box is about 545 by 325 um, with the southeast notch (about 218 by 146 um) left to the fabric transmit block. Banks 0 to 2 stand in R0 below the spine, banks 3 to 7 in MX above it, with channels of at most 12 um between them. The spine, about 34 um tall, holds the ingress at its west end, the credit and token spine registers along it, and the register block. Credit lanes enter on the west edge, the register port and ``clk`` on the north edge. Messages of banks 3 to 7 leave through the notch's north edge, those of banks 0 to 2 through its west edge, down the egress channel. The top routes signals on M1 to M7, crosses banks only on M7, and keeps M8 and M9 for power, fed from M9 bump sites.
 
+Partition port budgets
+----------------------
+
+Every signal port of ``cqm_bank`` meets a register on both sides, one in the bank and one in the top's spine. The cycle of 941 ps, less 30 ps of uncertainty, is split at the bank's pin. The top's side gets 600 ps, counted from the mean clock arrival at the bank's registers: about 110 ps of clock-to-output of a spine register at SS, about 150 ps for a repeated hop of up to 180 um, 30 ps of clock offset between the spine and the bank, and the rest as margin for a detour around a bank. The bank keeps 311 ps, enough for an input buffer and a register's setup, or a register's clock-to-output and an output buffer. The minimum delays are 0, since every path adds at least one clock-to-output outside the bank. In shift mode the same share of the 10 ns period applies, 6,000 ps outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``crd_valid``, ``crd_flow``, ``crd_count``, ``cfg_*`` inputs, ``rst_n``, ``scan_en``, ``scan_in``
+     - 600, 0
+     - 
+   * - ``crd_token``, ``msg_valid``, ``msg_data``, ``cfg_done``, ``cfg_rdata``, ``scan_out``
+     - 
+     - 600, 0
+
 Sizes
 -----
 
