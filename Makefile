@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 NUM_CORES ?= 8
 
-.PHONY: all bench bench-bank early check-floorplan ci signoff clean-build
+.PHONY: all bench bench-bank mutants mutants-bank bank-check-placed bank-check-placed-bad ci clean-build
 
 all: bench
 
@@ -20,6 +20,18 @@ mutants-bank:
 
 -include flow/bank/bank.mk
 -include flow/top/top.mk
+
+# macro legality and supplies of the placed bank; the spoilt copy must fail with exit code 1
+BANK_PLACED_ODB = build/cqm_bank/results/asap7/cqm_bank/base/3_place.odb
+
+bank-check-placed:
+	CHECK_ODB=$(BANK_PLACED_ODB) openroad -no_init -exit scripts/check_placed.tcl -log build/cqm_bank/check_placed.log
+
+bank-check-placed-bad:
+	CHECK_EDIT=tests/cases/placed_bad.tcl CHECK_ODB=$(BANK_PLACED_ODB) \
+	  openroad -no_init -exit scripts/check_placed.tcl -log build/cqm_bank/check_placed_bad.log; test $$? -eq 1
+	grep -q "^FAIL macros:" build/cqm_bank/check_placed_bad.log
+	grep -q "^FAIL supplies:" build/cqm_bank/check_placed_bad.log
 
 ci:
 	bash scripts/ci_steps.sh
