@@ -33,10 +33,11 @@ for {set i 0} {$i < [llength $corners] - 1} {incr i} {
   }
 }
 
-# each pin goes to the edge that its shape touches
+# each signal pin goes to the edge that its shape touches; supply pins lie on the M9 straps
 set found {}
 set stray 0
 foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
   foreach pin [$term getBPins] {
     set box [$pin getBBox]
     set layer [[lindex [[lindex [$pin getBoxes] 0] getTechLayer] 0] getName]

@@ -10,6 +10,7 @@ export DESIGN_NICKNAME = cqm_top
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
 export SYNTH_BLACKBOXES = cqm_bank
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_blackbox.tcl
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cqm_top.func.sdc
@@ -17,8 +18,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # bank views
 BANK_VIEWS ?= $(PROJECT_ROOT)/build/cqm_bank/results/asap7/cqm_bank/base
-export BANK_LEF = $(BANK_VIEWS)/cqm_bank.lef
-export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/cqm_bank.lef
 
 # corners: synthesis maps at the slow one, the back end repairs at both
 export CORNER = WC

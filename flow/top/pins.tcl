@@ -102,9 +102,8 @@ set pins [list scan_en]
 for {set chain 0} {$chain < 37} {incr chain} {
   lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set half [expr {([llength $pins] + 1) / 2}]
-put_channel_pins [lrange $pins 0 [expr {$half - 1}]] [lindex $channel_middles 2] $die_y1
-put_channel_pins [lrange $pins $half end] [lindex $channel_middles 3] $die_y1
+put_channel_pins [lrange $pins 0 36] [lindex $channel_middles 2] $die_y1
+put_channel_pins [lrange $pins 37 end] [lindex $channel_middles 3] $die_y1
 
 # notch, north edge: messages of banks 3 to 7, west to east
 set pins {}

@@ -1,0 +1,257 @@
+Kokand-CQM integration
+======================
+
+``cqm_top`` is an L-shaped block of 545 by 325 um on ASAP7. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. This manual gives the outline, the places of the eight ``cqm_bank`` partitions and the order of the pins on each edge, for the leaf partition on the west and for the transmit block on the two edges of the notch. Coordinates are in um from the lower-left corner of the bounding box.
+
+Outline
+-------
+
+The die is the L itself. Its vertices are (0, 0), (327, 0), (327, 146), (545, 146), (545, 325) and (0, 325). The notch carries a placement blockage and an obstruction on every layer, and no supply strap enters it.
+
+The banks stand in two rows with their pin edges facing the spine between them. The lower row is placed in R0 with its pins on the north edge of each bank, the upper row in MX with its pins on the south edge. The upper row is centred on the die, which puts bank 5 under the middle of the north edge.
+
+.. list-table:: Banks (100.008 by 145.26 um each)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x
+     - y
+   * - ``u_bank0``
+     - R0
+     - 2.520
+     - 0
+   * - ``u_bank1``
+     - R0
+     - 110.520
+     - 0
+   * - ``u_bank2``
+     - R0
+     - 218.520
+     - 0
+   * - ``u_bank3``
+     - MX
+     - 2.520
+     - 179.550
+   * - ``u_bank4``
+     - MX
+     - 112.488
+     - 179.550
+   * - ``u_bank5``
+     - MX
+     - 222.504
+     - 179.550
+   * - ``u_bank6``
+     - MX
+     - 332.520
+     - 179.550
+   * - ``u_bank7``
+     - MX
+     - 442.536
+     - 179.550
+
+Channels between banks are 8 um wide in the lower row and 10 um wide in the upper row. The top's own logic is placed in three areas:
+
+.. list-table:: Areas of the top's logic
+   :header-rows: 1
+
+   * - Area
+     - Extent
+     - Contents
+   * - Spine
+     - y from 145.26 to 179.55, x from 1.0 to 544.0
+     - ingress at the west end, concentrators, credit and token spine registers, message spine registers, register block, egress registers of banks 3 to 7
+   * - Egress channel
+     - x from 318.5 to 327, y from 0 to 145.26
+     - egress registers of banks 0 to 2, beside their pins
+   * - Upper channels
+     - the four channels between banks 3 to 7
+     - buffers of the north pins, which stand above them
+
+Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only: straps of 1.6 um on a 10.8 um pitch on M8 and a 21.6 um pitch on M9, which reach the banks' M6 supply straps through stacked vias.
+
+Pins
+----
+
+Each edge carries one group of ports, with pins on one layer.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Line
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - x = 0, y from 148.7 to 176.1
+     - M4
+     - 144
+     - credit lanes
+   * - North
+     - y = 325, above the upper channels and the middle of bank 5
+     - M7
+     - 162
+     - clocks, resets, register port, scan
+   * - Notch, north edge
+     - y = 146, x from 328.7 to 543.3
+     - M5
+     - 165
+     - message lanes of banks 3 to 7
+   * - Notch, west edge
+     - x = 327, y from 144.3 to 1.7
+     - M4
+     - 99
+     - message lanes of banks 0 to 2
+
+West edge
+~~~~~~~~~
+
+The credit lanes enter beside the ingress, lane 0 at the north end. Pins are 0.192 um apart. Within a lane the order from north to south is ``crd_valid[k]``, then ``crd_data`` from bit 16k up to bit 16k+15, then ``crd_ready[k]``.
+
+.. list-table:: West edge, north to south
+   :header-rows: 1
+
+   * - Positions
+     - Lane
+     - Ports
+     - y
+   * - 1 to 18
+     - 0
+     - ``crd_valid[0]``, ``crd_data[0]`` to ``crd_data[15]``, ``crd_ready[0]``
+     - 176.124 to 172.860
+   * - 19 to 36
+     - 1
+     - ``crd_valid[1]``, ``crd_data[16]`` to ``crd_data[31]``, ``crd_ready[1]``
+     - 172.668 to 169.404
+   * - 37 to 54
+     - 2
+     - ``crd_valid[2]``, ``crd_data[32]`` to ``crd_data[47]``, ``crd_ready[2]``
+     - 169.212 to 165.948
+   * - 55 to 72
+     - 3
+     - ``crd_valid[3]``, ``crd_data[48]`` to ``crd_data[63]``, ``crd_ready[3]``
+     - 165.756 to 162.492
+   * - 73 to 90
+     - 4
+     - ``crd_valid[4]``, ``crd_data[64]`` to ``crd_data[79]``, ``crd_ready[4]``
+     - 162.300 to 159.036
+   * - 91 to 108
+     - 5
+     - ``crd_valid[5]``, ``crd_data[80]`` to ``crd_data[95]``, ``crd_ready[5]``
+     - 158.844 to 155.580
+   * - 109 to 126
+     - 6
+     - ``crd_valid[6]``, ``crd_data[96]`` to ``crd_data[111]``, ``crd_ready[6]``
+     - 155.388 to 152.124
+   * - 127 to 144
+     - 7
+     - ``crd_valid[7]``, ``crd_data[112]`` to ``crd_data[127]``, ``crd_ready[7]``
+     - 151.932 to 148.668
+
+Notch edges
+~~~~~~~~~~~
+
+Each message lane is a group of 33 pins: ``msg_valid[b]`` first, then ``msg_data`` from bit 32b up to bit 32b+31. On the north edge of the notch the groups run from west to east at about 1.3 um, on its west edge from north to south at 1.44 um, so that the lanes of banks 0 to 2 leave the egress channel at its foot.
+
+.. list-table:: Notch, north edge, west to east
+   :header-rows: 1
+
+   * - Positions
+     - Bank
+     - Ports
+     - x
+   * - 1 to 33
+     - 3
+     - ``msg_valid[3]``, ``msg_data[96]`` to ``msg_data[127]``
+     - 328.668 to 370.524
+   * - 34 to 66
+     - 4
+     - ``msg_valid[4]``, ``msg_data[128]`` to ``msg_data[159]``
+     - 371.868 to 413.724
+   * - 67 to 99
+     - 5
+     - ``msg_valid[5]``, ``msg_data[160]`` to ``msg_data[191]``
+     - 415.068 to 456.924
+   * - 100 to 132
+     - 6
+     - ``msg_valid[6]``, ``msg_data[192]`` to ``msg_data[223]``
+     - 458.268 to 500.124
+   * - 133 to 165
+     - 7
+     - ``msg_valid[7]``, ``msg_data[224]`` to ``msg_data[255]``
+     - 501.468 to 543.324
+
+.. list-table:: Notch, west edge, north to south
+   :header-rows: 1
+
+   * - Positions
+     - Bank
+     - Ports
+     - y
+   * - 1 to 33
+     - 0
+     - ``msg_valid[0]``, ``msg_data[0]`` to ``msg_data[31]``
+     - 144.252 to 97.740
+   * - 34 to 66
+     - 1
+     - ``msg_valid[1]``, ``msg_data[32]`` to ``msg_data[63]``
+     - 96.252 to 49.740
+   * - 67 to 99
+     - 2
+     - ``msg_valid[2]``, ``msg_data[64]`` to ``msg_data[95]``
+     - 48.252 to 1.740
+
+North edge
+~~~~~~~~~~
+
+``clk`` enters at x = 272.528, above the middle of bank 5. Every other north pin stands above one of the four channels between the upper banks, where its port buffer is placed, because the outside driver cannot drive a wire across a bank within the slew limit. Pins in a channel are 0.192 um apart. The register port takes the two channels west of ``clk``, and the scan ports the two channels east of it, each chain with its input and output side by side.
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - Positions
+     - Channel
+     - Ports
+     - x
+   * - 1 to 43
+     - banks 3 and 4
+     - ``reg_rst_n``, ``reg_clk``, ``reg_req``, ``reg_wr``, ``reg_ack``, ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to ``reg_wdata[21]``
+     - 103.440 to 111.504
+   * - 44 to 86
+     - banks 4 and 5
+     - ``reg_wdata[22]`` to ``reg_wdata[31]``, ``reg_rdata[0]`` to ``reg_rdata[31]``, ``rst_n``
+     - 213.456 to 221.520
+   * - 87
+     - none
+     - ``clk``
+     - 272.528
+   * - 88 to 124
+     - banks 5 and 6
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to 17
+     - 324.048 to 330.960
+   * - 125 to 162
+     - banks 6 and 7
+     - ``scan_in[i]`` and ``scan_out[i]`` for i from 18 to 36
+     - 433.936 to 441.040
+
+Pin-order file
+--------------
+
+The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from the placed database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. The tables above follow that file.
+
+.. list-table:: Columns of the pin-order file
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``west``, ``north``, ``notch_north`` or ``notch_west``
+   * - ``position``
+     - place along the edge from 1, north to south on upright edges and west to east on the others
+   * - ``port``
+     - port name, with the bit for a bus
+   * - ``layer``
+     - metal layer of the pin
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape
