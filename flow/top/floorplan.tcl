@@ -14,7 +14,8 @@ set die [$block getDieArea]
 lassign [notch_corner] notch_x notch_y
 
 # notch: the polygon floorplan puts a placement blockage and an obstruction on every
-# layer over it; check that they are there, since the router's grid covers the bounding box
+# layer over it, and any that is missing is added here, since the router's grid covers
+# the bounding box
 set notch_box [list $notch_x [$die yMin] [$die xMax] $notch_y]
 proc covers_notch {box notch} {
   lassign $notch x0 y0 x1 y1
