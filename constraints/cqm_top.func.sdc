@@ -16,6 +16,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# functional operation holds scan_en low; the flow leaves it free (see below)
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
@@ -43,10 +48,7 @@ set_output_delay {*}$register -min 0 $register_out
 # scan enable
 set_input_delay {*}$core -max 425 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # functional operation holds scan_en low
-  set_case_analysis 0 [get_ports scan_en]
-} else {
+if {![info exists ::env(SIGNOFF_MODE)]} {
   # The flow leaves scan_en free, so that its tree is built and shift paths get hold
   # repair. It is static around capture, so its tree gets two clk cycles, and the
   # enables of the reg_clk chain are timed in the shift mode alone.
@@ -98,9 +100,10 @@ set_false_path -hold -from $done_level -to [get_clocks reg_clk]
 set_max_delay 941 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]
 
-# resets are asserted asynchronously at the pins into reset synchronizers, which
-# also take crd_ready, msg_valid and reg_ack low at once
-set_max_delay 941 -from [get_ports rst_n]
+# resets are asserted asynchronously at the pins into reset synchronizers, which also
+# take crd_ready, msg_valid and reg_ack low at once; each is bounded to a period of the
+# clock that it releases into
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 5000 -from [get_ports reg_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -16,6 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# scan shift holds scan_en high
+set_case_analysis 1 [get_ports scan_en]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
@@ -40,10 +43,9 @@ set_input_delay {*}$register -min 0 $register_in
 set_output_delay {*}$register -max 2000 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
-# scan shift holds scan_en high
+# scan enable
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_en]
 
 # scan chains; chain 4 is the reg_clk chain
 set core_chains {}
@@ -87,9 +89,9 @@ set_false_path -hold -from $done_level -to [get_clocks reg_clk]
 set_max_delay 941 -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]
 
-# resets are asserted asynchronously at the pins into reset synchronizers, which
-# also take crd_ready, msg_valid and reg_ack low at once
-set_max_delay 941 -from [get_ports rst_n]
+# resets are asserted asynchronously at the pins into reset synchronizers, which also
+# take crd_ready, msg_valid and reg_ack low at once; bounded as in functional operation
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 5000 -from [get_ports reg_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
