@@ -1,0 +1,98 @@
+Kokand-CQM runs
+===============
+
+One row for each flow run that decided something. Slack is in ps, setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps and 8 ps of uncertainty. Runs before the clock tree are timed with ideal clocks and placement parasitics. Area is the standard-cell area in um2 without taps. Overflow and DRC count stay empty for runs that were not routed. The record of each run gives the tool's lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - cqm_bank
+     - place 2, first floorplan
+     - db3fd00
+     - detailed placement
+     - -6.8
+     - -64.1
+     - +0.8
+     - 
+     - 
+     - 2,396
+     - cqm_bank_place.rst
+   * - cqm_bank
+     - place 3, ``scan_en`` two cycles in the flow
+     - db3fd00
+     - detailed placement
+     - +23.1
+     - 0
+     - +0.8
+     - 
+     - 
+     - 2,379
+     - cqm_bank_place.rst
+   * - cqm_bank
+     - place 5, chains stitched, S9 issue registered
+     - 7a3416b
+     - detailed placement
+     - +18.3
+     - 0
+     - -2.5
+     - 
+     - 
+     - 2,375
+     - cqm_bank_place.rst
+   * - cqm_bank
+     - place at ``CB_DEPTH`` 46
+     - 0aae801
+     - detailed placement
+     - +1.2
+     - 0
+     - -3.5
+     - 
+     - 
+     - 2,944
+     - cqm_bank_depth.rst
+   * - cqm_top
+     - place 4, rows only in the spine and egress channel
+     - 44c7552
+     - detailed placement
+     - -1,079.4
+     - -2,396,601
+     - +0.9
+     - 
+     - 
+     - 4,876
+     - cqm_top_place.rst
+   * - cqm_top
+     - place 7, north pins over the channels
+     - 44c7552
+     - detailed placement
+     - -122.1
+     - -847.0
+     - -3,891.3
+     - 
+     - 
+     - 4,855
+     - cqm_top_place.rst
+   * - cqm_top
+     - place 9, bank model at its 311 ps budget
+     - 1b080cc
+     - detailed placement and repair
+     - +34.8
+     - 0
+     - +0.9
+     - 
+     - 
+     - 4,855
+     - cqm_top_place.rst
+
+The top's runs are timed against a model of the bank made from its port budgets, not yet against the bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.
