@@ -309,6 +309,8 @@ package cqm_model;
     int        messages;
     int        accepted_total;
     int        delivered_total;
+    flow_id_t  last_flow;
+    int        last_units;
 
     function new();
       messages = 0;
@@ -398,6 +400,8 @@ package cqm_model;
       delivered[info.flow] += units;
       delivered_total += units;
       messages++;
+      last_flow = info.flow;
+      last_units = units;
       if (delivered[info.flow] > accepted[info.flow])
         return $sformatf("flow %h delivered %0d credits but only %0d were accepted",
                          info.flow, delivered[info.flow], accepted[info.flow]);

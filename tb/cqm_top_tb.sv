@@ -6,7 +6,7 @@ module cqm_top_tb;
 
   localparam int LATENCY = 14;
   localparam int REG_TIMEOUT = 400;
-  localparam int HOT_FLOWS = 52;
+  localparam int HOT_FLOWS = 96;
 
   // the lane ready rule gives a periodic acceptance pattern (six cycles in the hot
   // bank), so throughput is measured over a whole number of such periods
@@ -133,6 +133,29 @@ module cqm_top_tb;
   int unsigned window_end = 0;
   int unsigned window_first = 0;
   int unsigned window_last = 0;
+  int unsigned window_lane_first [8];
+  int unsigned window_lane_last [8];
+
+  // with at most one credit a cycle for each bank and nothing held, every credit is
+  // its own message, exactly LATENCY cycles after it was accepted
+  typedef struct {
+    int unsigned cycle;
+    flow_id_t    flow;
+    int          count;
+  } sent_t;
+
+  bit          exact_latency = 1'b0;
+  sent_t       sent [8][$];
+
+  // while recording, the flow and credits of every message of each bank in order
+  bit          record_messages = 1'b0;
+  flow_id_t    message_flows [8][$];
+  int          message_units [flow_id_t][$];
+
+  // while every flow is sent at most once, its message keeps the order of its lane
+  bit          lane_order = 1'b0;
+  flow_id_t    lane_flows [8][$];
+  int          flow_lane [flow_id_t];
 
   bit          monitor_on = 1'b0;
   int          core_release_edges = 0;
@@ -172,6 +195,61 @@ module cqm_top_tb;
     ledger.accept(credit.flow, int'(credit.count));
     bank_accepts[bank]++;
     last_accept_cycle[bank] = cycle;
+    if (exact_latency)
+      sent[bank].push_back('{cycle: cycle, flow: credit.flow, count: int'(credit.count)});
+    if (lane_order) begin
+      if (flow_lane.exists(credit.flow))
+        fail($sformatf("bench sent flow %h twice in an ordered phase", credit.flow));
+      flow_lane[credit.flow] = lane;
+      lane_flows[lane].push_back(credit.flow);
+    end
+  endtask
+
+  task automatic note_message(int bank);
+    flow_id_t flow;
+    int       lane;
+
+    flow = ledger.last_flow;
+    if (record_messages) begin
+      message_flows[bank].push_back(flow);
+      message_units[flow].push_back(ledger.last_units);
+    end
+    if (lane_order) begin
+      if (!flow_lane.exists(flow)) begin
+        fail($sformatf("bank %0d message of flow %h, which was not sent", bank, flow));
+        return;
+      end
+      lane = flow_lane[flow];
+      if (lane_flows[lane].size() == 0)
+        fail($sformatf("bank %0d sent flow %h of lane %0d twice", bank, flow, lane));
+      else if (lane_flows[lane][0] != flow)
+        fail($sformatf("bank %0d message of flow %h from lane %0d overtook flow %h",
+                       bank, flow, lane, lane_flows[lane][0]));
+      else
+        void'(lane_flows[lane].pop_front());
+    end
+  endtask
+
+  task automatic check_exact_message(int bank, bit [31:0] message);
+    sent_t    credit;
+    msg_key_t key;
+    int       worth;
+    int       count;
+
+    if (sent[bank].size() == 0) begin
+      fail($sformatf("bank %0d message %h with no credit in flight", bank, message));
+      return;
+    end
+    credit = sent[bank].pop_front();
+    if (cycle - credit.cycle != LATENCY)
+      fail($sformatf("bank %0d message %h came %0d cycles after its credit, not %0d",
+                     bank, message, cycle - credit.cycle, LATENCY));
+    if (!tables.flow_key(credit.flow, key, worth))
+      fail($sformatf("flow %h has no message key", credit.flow));
+    count = credit.count * (worth + 1);
+    if (message !== {key, count[7:0]})
+      fail($sformatf("bank %0d message %h for %0d credits of flow %h, expected %h",
+                     bank, message, credit.count, credit.flow, {key, count[7:0]}));
   endtask
 
   always @(posedge clk) begin
@@ -206,6 +284,9 @@ module cqm_top_tb;
           error = ledger.deliver(b, msg_data[32*b +: 32]);
           if (error != "")
             fail(error);
+          if (exact_latency)
+            check_exact_message(b, msg_data[32*b +: 32]);
+          note_message(b);
           bank_messages[b]++;
           last_msg_cycle[b] = cycle;
         end else if (msg_valid[b] !== 1'b0) begin
@@ -213,10 +294,14 @@ module cqm_top_tb;
         end
       end
 
-      if (cycle == window_start)
+      if (cycle == window_start) begin
         window_first = transfers;
-      if (cycle == window_end)
+        window_lane_first = lane_accepts;
+      end
+      if (cycle == window_end) begin
         window_last = transfers;
+        window_lane_last = lane_accepts;
+      end
     end
 
     for (int k = 0; k < 8; k++) begin
@@ -726,7 +811,7 @@ module cqm_top_tb;
     foreach (ports[i])
       add_port(ports[i]);
     setup_decoy(ports[0]);
-    setup_bank_flows(4, ports);
+    setup_bank_flows(16, ports);
     hot_x = flow_of(3, 1, 200, 0);
     hot_y = flow_of(3, 2, 201, 1);
     add_flow(hot_x, ports[1]);
@@ -753,6 +838,7 @@ module cqm_top_tb;
     end
 
     // even spread: lane k carries bank k + t in step t
+    exact_latency = 1'b1;
     for (int k = 0; k < 8; k++)
       for (int t = 0; t < 900; t++) begin
         bank = (k + t) % 8;
@@ -761,6 +847,10 @@ module cqm_top_tb;
     measure_window(150, WINDOW, spread_credits);
     stop_lanes();
     drain();
+    exact_latency = 1'b0;
+    for (int b = 0; b < 8; b++)
+      if (sent[b].size() != 0)
+        fail($sformatf("bank %0d has %0d credits without a message", b, sent[b].size()));
 
     // hot bank: groups of X, X, X, Y of count 3 over pending flows
     for (int k = 0; k < 8; k++)
@@ -801,8 +891,213 @@ module cqm_top_tb;
     if (missed)
       fail("workload targets missed");
 
+    for (int b = 0; b < 8; b++) begin
+      flow_id_t lane_flow [16];
+      foreach (lane_flow[k])
+        lane_flow[k] = bank_flows[b][k];
+      pick_order(b, lane_flow, 24);
+      hot_bank_shares(b, bank_flows[b][0], bank_flows[b][1], 48, 192);
+    end
+
     check_counters(3);
     finish_test();
+  endtask
+
+  // bursts of one or two credits a lane, all of distinct flows, so that the messages
+  // leave in pick order. A lane's second credit reaches the head of its FIFO one cycle
+  // after the first.
+  task automatic pick_order(int bank, flow_id_t lane_flow [16], int bursts);
+    int credits [8];
+    int taken [8];
+    int last;
+    int newest;
+    int picks;
+    int lane;
+    int total;
+    int waited;
+    flow_id_t expected [$];
+
+    last = -1;
+    for (int burst = 0; burst < bursts; burst++) begin
+      // every other burst has one credit on every lane, which shows where the pointer stands
+      total = 0;
+      while (total == 0) begin
+        foreach (credits[k]) begin
+          credits[k] = burst % 2 == 0 ? 1 : $urandom_range(2);
+          total += credits[k];
+        end
+      end
+
+      message_flows[bank].delete();
+      record_messages = 1'b1;
+      for (int j = 0; j < 2; j++)
+        for (int k = 0; k < 8; k++)
+          if (credits[k] > j)
+            push(k, lane_flow[k + 8 * j], 1);
+      waited = 0;
+      while (message_flows[bank].size() < total && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(4);
+      record_messages = 1'b0;
+
+      if (last < 0)
+        foreach (credits[k])
+          if (message_flows[bank].size() > 0 && lane_flow[k] == message_flows[bank][0])
+            last = (k + 7) % 8;
+      if (last < 0)
+        fail($sformatf("bank %0d sent no message of the first burst", bank));
+
+      expected.delete();
+      foreach (taken[k])
+        taken[k] = 0;
+      for (int t = 0; expected.size() < total; t++) begin
+        picks = 0;
+        newest = last;
+        for (int step = 1; step <= 8 && picks < 4; step++) begin
+          lane = (last + step) % 8;
+          if (taken[lane] < credits[lane] && taken[lane] <= t) begin
+            expected.push_back(lane_flow[lane + 8 * taken[lane]]);
+            taken[lane]++;
+            picks++;
+            newest = lane;
+          end
+        end
+        last = newest;
+      end
+      if (message_flows[bank] != expected)
+        fail($sformatf("bank %0d credits a lane %p: messages %p, expected %p",
+                       bank, credits, message_flows[bank], expected));
+    end
+    drain();
+  endtask
+
+  // every bank in turn as the hot bank: four credits a cycle, and every lane gets
+  // the same share because the concentrator picks in round-robin order
+  task automatic hot_bank_shares(int bank, flow_id_t flow_x, flow_id_t flow_y,
+                                 int warmup, int length);
+    int unsigned credits;
+    int unsigned share [8];
+    int unsigned share_min;
+    int unsigned share_max;
+
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < (warmup + length) / 2 + 16; t++)
+        push(k, (k % 4 == 3) ? flow_y : flow_x, 3);
+    measure_window(warmup, length, credits);
+    stop_lanes();
+
+    share_min = 32'hffffffff;
+    share_max = 0;
+    for (int k = 0; k < 8; k++) begin
+      share[k] = window_lane_last[k] - window_lane_first[k];
+      if (share[k] < share_min)
+        share_min = share[k];
+      if (share[k] > share_max)
+        share_max = share[k];
+    end
+    if (credits < 4 * length)
+      fail($sformatf("hot bank %0d took %0d credits in %0d cycles, short of 4.0 per cycle",
+                     bank, credits, length));
+    if (share_max - share_min > 1)
+      fail($sformatf("hot bank %0d: lane shares %p over %0d cycles are not even",
+                     bank, share, length));
+    drain();
+  endtask
+
+  // a backlog of distinct flows keeps the entries of the few flows in the buffer while
+  // their credits arrive, so each flow's messages split its total into 15s, in order
+  task automatic merge_behind_backlog(flow_id_t pool [$], flow_id_t lane_flow [4], int count [4],
+                                      int steps [4], int gap);
+    int total [flow_id_t];
+    int expected [$];
+    int left;
+
+    foreach (lane_flow[f]) begin
+      message_units.delete(lane_flow[f]);
+      total[lane_flow[f]] = 0;
+    end
+    record_messages = 1'b1;
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 4; i++)
+        push(k, pool[4 * k + i], 1);
+    wait_lanes_empty(200);
+    for (int step = 0; step < 7; step++) begin
+      for (int f = 0; f < 4; f++)
+        if (step < steps[f]) begin
+          push(f, lane_flow[f], count[f]);
+          total[lane_flow[f]] += count[f];
+        end
+      wait_cycles(gap);
+    end
+    drain();
+    record_messages = 1'b0;
+
+    foreach (total[flow]) begin
+      expected.delete();
+      for (left = total[flow]; left > 15; left -= 15)
+        expected.push_back(15);
+      expected.push_back(left);
+      if (!message_units.exists(flow))
+        message_units[flow] = {};
+      if (message_units[flow] != expected)
+        fail($sformatf("flow %h: %0d credits %0d cycles apart behind a backlog gave messages of %p credits, expected %p",
+                       flow, total[flow], gap, message_units[flow], expected));
+    end
+  endtask
+
+  // every flow of the pool once: messages of one lane keep their order through
+  // the input buffer and the coalescing buffer
+  task automatic ordered_pass(flow_id_t pool [$]);
+    flow_id_t order [$];
+
+    order = pool;
+    order.shuffle();
+    flow_lane.delete();
+    foreach (lane_flows[k])
+      lane_flows[k].delete();
+    for (int k = 0; k < 8; k++)
+      lane_percent[k] = $urandom_range(100, 50);
+    lane_order = 1'b1;
+    foreach (order[i])
+      push(i % 8, order[i], $urandom_range(3, 1));
+    drain();
+    lane_order = 1'b0;
+    set_lane_percent(100);
+  endtask
+
+  // coalescing in every bank: a full buffer wrapping around, groups of one to four
+  // credits held in the input buffer, and entries filled to 15
+  task automatic coalesce_in_bank(flow_id_t pool [$], flow_id_t few [$]);
+    // one flow a lane, then three lanes of one flow so that groups sum it
+    merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 2);
+    merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 1);
+    merge_behind_backlog(pool, '{few[1], few[1], few[1], few[0]}, '{3, 3, 3, 2}, '{3, 3, 3, 7}, 1);
+    ordered_pass(pool);
+    set_lane_percent(100);
+    fill_random(8'hff, pool, 24);
+    wait_lanes_empty(2000);
+    for (int lanes = 1; lanes <= 4; lanes++) begin
+      fill_random(8'(1 << lanes) - 8'd1, pool, 12);
+      wait_lanes_empty(2000);
+    end
+
+    fill_random(8'hff, few, 20, 3, 3);
+    wait_lanes_empty(2000);
+
+    fill_random(8'h3f, pool, 20);
+    fill_random(8'hc0, few[0:1], 40);
+    wait_lanes_empty(2000);
+
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int k = 0; k < 8; k++)
+        lane_percent[k] = $urandom_range(100, 30);
+      fill_random(8'hff, burst == 1 ? few : pool, 15, 0, 3);
+      wait_lanes_empty(2000);
+    end
+    set_lane_percent(100);
+    drain();
   endtask
 
   // test: hot
@@ -874,6 +1169,25 @@ module cqm_top_tb;
       wait_cycles($urandom_range(20));
     end
     set_lane_percent(100);
+    drain();
+
+    for (int b = 0; b < 8; b++) begin
+      flow_id_t bank_pool [$];
+      flow_id_t bank_few [$];
+      if (b == hot_bank) begin
+        bank_pool = pool;
+        bank_few = few;
+      end else begin
+        // a port of its own, as queue offsets repeat after 256 flows
+        add_port(10'h300 + b);
+        setup_hot_flows(b, HOT_FLOWS, 10'h300 + b, bank_pool);
+        for (int i = 0; i < 4; i++) begin
+          bank_few.push_back(flow_of(b, i, 20 + i, 1));
+          add_flow(bank_few[i], 10'h300 + b);
+        end
+      end
+      coalesce_in_bank(bank_pool, bank_few);
+    end
 
     check_counters(hot_bank);
     finish_test();
@@ -991,6 +1305,32 @@ module cqm_top_tb;
     return word;
   endfunction
 
+  // flows that differ only in the macro bits share a word address in every macro
+  task automatic macros_every_bank(port_id_t ports [$]);
+    flow_id_t same_word [4];
+    int       macro;
+
+    for (int b = 0; b < 8; b++) begin
+      for (int m = 0; m < 4; m++)
+        same_word[m] = flow_of(b, m, 40 + b, b % 2);
+      for (int j = 0; j < 4; j++) begin
+        macro = (b + j) % 4;
+        add_flow(same_word[macro], ports[j % ports.size()]);
+      end
+      for (int m = 0; m < 4; m++)
+        push((b + m) % 8, same_word[m], m % 3 + 1);
+      drain(200);
+
+      // the first macro written is written again, after the last one
+      add_flow(same_word[b % 4], ports[(b + 1) % ports.size()]);
+      for (int m = 0; m < 4; m++)
+        push((b + m + 4) % 8, same_word[m], 3 - m % 3);
+      drain(200);
+      for (int m = 0; m < 4; m++)
+        reg_read(flow_address(same_word[m]));
+    end
+  endtask
+
   // test: reg_rmw
 
   task automatic test_reg_rmw();
@@ -1068,6 +1408,8 @@ module cqm_top_tb;
     add_flow(flow_of(bank, 1, 21, 0), ports[0]);
     reg_read(flow_address(corrected));
 
+    macros_every_bank(ports);
+
     // one lookup per credit, so that the counters are exact
     for (int i = 0; i < 4; i++) begin
       spaced_credits(neighbour, 1);
@@ -1109,6 +1451,45 @@ module cqm_top_tb;
     $display("slots of %s: as specified", name);
   endtask
 
+  // commands in quick succession with different data, to another bank and to the same
+  // bank, followed by lookups of what they wrote
+  task automatic back_to_back(port_id_t ports [$], port_id_t spare);
+    flow_id_t  first;
+    flow_id_t  second;
+    flow_id_t  other;
+    bit [31:0] message;
+
+    for (int b = 0; b < 8; b++) begin
+      first = flow_of(b, 1, 70, 0);
+      second = flow_of(b, 1, 70, 1);
+      other = flow_of((b + 1) % 8, 2, 71, 1);
+      add_flow(first, ports[0]);
+      add_flow(other, ports[1]);
+      add_flow(first, ports[1]);
+      add_flow(second, ports[0]);
+      reg_write(control_address(), inject_word(b + 8, -1));
+      add_flow(first, ports[b % 2]);
+      reg_read(flow_address(second));
+      reg_read(flow_address(other));
+      reg_read(flow_address(first));
+      add_port(spare);
+      add_port(spare);
+      reg_read(port_address(spare, b));
+      reg_read(port_address(spare, (b + 1) % 8));
+      reg_write(counter_address(b, b % 4), $urandom);
+      reg_read(counter_address(b, b % 4));
+
+      // one credit of each, so that every credit is one lookup and the counters stay exact
+      push(b, first, 1);
+      push((b + 1) % 8, second, 2);
+      push((b + 2) % 8, other, 3);
+      void'(tables.lookup(first, 1, message));
+      void'(tables.lookup(second, 2, message));
+      void'(tables.lookup(other, 3, message));
+      drain(200);
+    end
+  endtask
+
   task automatic test_reg_slots();
     port_id_t ports [$];
     port_id_t spare;
@@ -1148,6 +1529,8 @@ module cqm_top_tb;
     cost[0] = 1;
     slot_stream("port-table read of replica 0", 1'b0, port_address(ports[1], 0), '0, cost);
 
+    back_to_back(ports, spare);
+
     // reads of everything written, every replica of a port
     for (int r = 0; r < 8; r++)
       reg_read(port_address(ports[r % 2], r));
@@ -1158,6 +1541,58 @@ module cqm_top_tb;
   endtask
 
   // test: ecc
+
+  // every counter of every bank, each with its own count, then cleared one at a time
+  task automatic counters_every_bank(port_id_t clean, port_id_t single, port_id_t double);
+    flow_id_t  source [8][4];
+    int        lookups [8][4];
+    int        lane;
+    bit [31:0] message;
+
+    for (int b = 0; b < 8; b++) begin
+      for (int index = 0; index < 4; index++) begin
+        source[b][index] = flow_of(b, index, 160 + index, b % 2);
+        lookups[b][index] = (index + b) % 4 + 1;
+      end
+      reg_write(control_address(), inject_word((b * 5 + 2) % FLOW_CW_BITS, -1));
+      add_flow(source[b][0], clean);
+      reg_write(control_address(), inject_word(b + 1, b + 17));
+      add_flow(source[b][1], clean);
+      add_flow(source[b][2], single);
+      add_flow(source[b][3], double);
+    end
+
+    // credits of one flow far enough apart that each is its own lookup
+    for (int round = 0; round < 4; round++) begin
+      lane = 0;
+      for (int b = 0; b < 8; b++)
+        for (int index = 0; index < 4; index++)
+          if (lookups[b][index] > round) begin
+            push(lane % 8, source[b][index], round % 3 + 1);
+            void'(tables.lookup(source[b][index], round % 3 + 1, message));
+            lane++;
+          end
+      wait_lanes_empty(100);
+      wait_cycles(30);
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      check_counters(b);
+      for (int i = 0; i < 4; i++) begin
+        reg_write(counter_address(b, (i + b) % 4), $urandom);
+        check_counters(b);
+      end
+    end
+
+    // one more lookup of each, for the core reset to clear
+    for (int b = 0; b < 8; b++)
+      for (int index = 0; index < 4; index++) begin
+        push((b + index) % 8, source[b][index], 2);
+        void'(tables.lookup(source[b][index], 2, message));
+      end
+    wait_lanes_empty(100);
+    wait_cycles(30);
+  endtask
 
   task automatic test_ecc();
     port_id_t ports [$];
@@ -1262,14 +1697,16 @@ module cqm_top_tb;
     spaced_credits(flows[1], 2);
     check_counters(1);
 
+    counters_every_bank(ports[0], ports[1], ports[2]);
+
     // the core reset clears counters and the injection register
     reg_write(control_address(), inject_word(9, -1));
     wait_cycles(5);
     core_reset(7.3);
     wait_cycles(20);
     reg_read(control_address());
-    check_counters(4);
-    check_counters(7);
+    for (int b = 0; b < 8; b++)
+      check_counters(b);
     finish_test();
   endtask
 
