@@ -1,0 +1,113 @@
+CHECKS_WORK := build/checks
+
+# the latest databases of both levels, placed until routed ones exist
+CHECKS_BANK_ODB ?= build/cqm_bank/results/asap7/cqm_bank/base/3_place.odb
+CHECKS_TOP_ODB ?= build/cqm_top/placed.odb
+
+# sign-off output folders, which hold report.json, layout/final.v and parasitics/CORNER.spef
+CHECKS_BANK_SIGNOFF ?= build/signoff/cqm_bank
+CHECKS_TOP_SIGNOFF ?= build/signoff/cqm_top
+
+.PHONY: checks checks-bad checks-final x-after-reset x-after-reset-bad vt-mix vt-mix-bad ir-sum ir-sum-bad \
+  flat-timing flat-timing-estimate flat-timing-bad scan-shift scan-shift-bad scan-shift-top
+
+# what runs on placed databases, and what needs a sign-off run of both levels
+checks: x-after-reset vt-mix scan-shift flat-timing-estimate
+checks-bad: x-after-reset-bad vt-mix-bad ir-sum-bad flat-timing-bad scan-shift-bad
+checks-final: ir-sum flat-timing
+
+# netlists of the databases, without taps and fill
+$(CHECKS_WORK)/netlists/cqm_bank.v: $(CHECKS_BANK_ODB)
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ openroad -no_init -exit scripts/write_netlist.tcl -log $(@:.v=.log)
+
+$(CHECKS_WORK)/netlists/cqm_top.v: $(CHECKS_TOP_ODB)
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ openroad -no_init -exit scripts/write_netlist.tcl -log $(@:.v=.log)
+
+# control outputs known under reset and after it, in the RTL of both levels; the
+# spoilt copy leaves a lane FIFO count without reset, which takes crd_ready to X
+x-after-reset:
+	scripts/x_after_reset top
+	scripts/x_after_reset bank
+
+x-after-reset-bad:
+	mkdir -p $(CHECKS_WORK)
+	X_AFTER_RESET_WORK=$(CHECKS_WORK)/x_after_reset_bad scripts/x_after_reset top \
+	  tests/cases/x_after_reset/cqm_lane_fifo.sv >$(CHECKS_WORK)/x_after_reset_bad.log; \
+	  status=$$?; cat $(CHECKS_WORK)/x_after_reset_bad.log; test $$status -eq 1
+	grep -q "^X at .*crd_ready=x" $(CHECKS_WORK)/x_after_reset_bad.log
+
+# SLVT share of the cells at each level and over the whole design; the spoilt bank
+# has every RVT cell made SLVT
+vt-mix:
+	mkdir -p $(CHECKS_WORK)
+	VT_BANK_ODB=$(CHECKS_BANK_ODB) VT_TOP_ODB=$(CHECKS_TOP_ODB) \
+	  openroad -no_init -exit scripts/vt_mix.tcl -log $(CHECKS_WORK)/vt_mix.log
+
+vt-mix-bad:
+	mkdir -p $(CHECKS_WORK)/vt_mix_bad
+	VT_SOURCE_ODB=$(CHECKS_BANK_ODB) VT_SPOILT_ODB=$(CHECKS_WORK)/vt_mix_bad/cqm_bank.odb \
+	  openroad -no_init -exit tests/cases/vt_mix_bad.tcl -log $(CHECKS_WORK)/vt_mix_bad/spoil.log
+	VT_BANK_ODB=$(CHECKS_WORK)/vt_mix_bad/cqm_bank.odb VT_TOP_ODB=$(CHECKS_TOP_ODB) \
+	  openroad -no_init -exit scripts/vt_mix.tcl -log $(CHECKS_WORK)/vt_mix_bad/vt_mix.log; test $$? -eq 1
+	grep -q "^FAIL vt_mix: SLVT of cqm_bank " $(CHECKS_WORK)/vt_mix_bad/vt_mix.log
+
+# static drop of both levels added per rail; the spoilt reports add up to 3.25% on VDD
+ir-sum:
+	python3 scripts/ir_sum.py $(CHECKS_BANK_SIGNOFF)/report.json $(CHECKS_TOP_SIGNOFF)/report.json
+
+ir-sum-bad:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/ir_sum.py tests/cases/ir_sum/cqm_bank.report.json tests/cases/ir_sum/cqm_top.report.json \
+	  >$(CHECKS_WORK)/ir_sum_bad.log; status=$$?; cat $(CHECKS_WORK)/ir_sum_bad.log; test $$status -eq 1
+	grep -q "^FAIL ir_sum: VDD " $(CHECKS_WORK)/ir_sum_bad.log
+
+# Flat timing of both levels, one sta session for each mode and corner, run one
+# after the other at 4 threads. The sessions' own lines are printed, and the
+# reports and paths stay in each session's folder.
+FLAT_STA = timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+define flat_sessions
+	@mkdir -p $(1); failed=0; for mode in $(2); do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(1)/$${mode}_$$corner $(3) \
+	    $(FLAT_STA) >$(1)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(flat_timing|worst|unannotated|FAIL|PASS)" $(1)/$${mode}_$$corner.log; \
+	done; done; test $$failed -eq 0
+endef
+
+flat-timing:
+	$(call flat_sessions,$(CHECKS_WORK)/flat_timing,func shift,\
+	  FLAT_TOP_NETLIST=$(CHECKS_TOP_SIGNOFF)/layout/final.v FLAT_BANK_NETLIST=$(CHECKS_BANK_SIGNOFF)/layout/final.v \
+	  FLAT_TOP_SPEF=$(CHECKS_TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_BANK_SPEF=$(CHECKS_BANK_SIGNOFF)/parasitics/$$corner.spef)
+
+# placed netlists without parasitics or a clock tree: an estimate, and marked so
+flat-timing-estimate: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_bank.v
+	$(call flat_sessions,$(CHECKS_WORK)/flat_timing_estimate,func shift,\
+	  FLAT_ESTIMATE=1 FLAT_TOP_NETLIST=$(CHECKS_WORK)/netlists/cqm_top.v FLAT_BANK_NETLIST=$(CHECKS_WORK)/netlists/cqm_bank.v)
+
+# the spoilt constraints add 400 ps of setup uncertainty on clk
+flat-timing-bad: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_bank.v
+	mkdir -p $(CHECKS_WORK)/flat_timing_bad
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(CHECKS_WORK)/flat_timing_bad FLAT_SDC=tests/cases/flat_timing_bad.sdc \
+	  FLAT_ESTIMATE=1 FLAT_TOP_NETLIST=$(CHECKS_WORK)/netlists/cqm_top.v FLAT_BANK_NETLIST=$(CHECKS_WORK)/netlists/cqm_bank.v \
+	  $(FLAT_STA) >$(CHECKS_WORK)/flat_timing_bad.log 2>&1; status=$$?; \
+	  grep -E "^(flat_timing|worst|FAIL|PASS)" $(CHECKS_WORK)/flat_timing_bad.log; test $$status -eq 1
+	grep -q "^FAIL flat_timing: setup slack" $(CHECKS_WORK)/flat_timing_bad.log
+
+# a pattern flushed through every scan chain with scan_en high; the spoilt netlist
+# has one scan input moved so that its chain skips a flip-flop
+scan-shift: $(CHECKS_WORK)/netlists/cqm_bank.v
+	scripts/scan_shift cqm_bank 4 $< --work $(CHECKS_WORK)/scan_shift/cqm_bank
+
+scan-shift-bad:
+	mkdir -p $(CHECKS_WORK)/scan_shift_bad
+	NETLIST_EDIT=tests/cases/scan_shift_bad.tcl NETLIST_ODB=$(CHECKS_BANK_ODB) NETLIST_V=$(CHECKS_WORK)/scan_shift_bad/cqm_bank.v \
+	  openroad -no_init -exit scripts/write_netlist.tcl -log $(CHECKS_WORK)/scan_shift_bad/netlist.log
+	scripts/scan_shift cqm_bank 4 $(CHECKS_WORK)/scan_shift_bad/cqm_bank.v --work $(CHECKS_WORK)/scan_shift_bad \
+	  >$(CHECKS_WORK)/scan_shift_bad.log; status=$$?; cat $(CHECKS_WORK)/scan_shift_bad.log; test $$status -eq 1
+	grep -q "^FAIL scan_shift: the chains hold " $(CHECKS_WORK)/scan_shift_bad.log
+
+# the top's 37 chains, through the banks' own, once the top is stitched
+scan-shift-top: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_bank.v
+	scripts/scan_shift cqm_top 37 $^ --work $(CHECKS_WORK)/scan_shift/cqm_top
