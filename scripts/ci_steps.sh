@@ -44,13 +44,14 @@ run_group \
   "bank_place:make bank-place NUM_CORES=4" \
   "top_synth:make top-synth NUM_CORES=2"
 
-# constraints at both levels, and the floorplan and placement rules of the bank,
-# each also on a spoilt copy, where it must fail
+# constraints at both levels, the floorplan and placement rules of the bank, and
+# known control outputs after reset, each rule also on a spoilt copy, where it must fail
 run_group \
   "early_bank:make bank-early" \
   "early_top:make top-early" \
   "floorplan_bank:make bank-check-floorplan bank-check-floorplan-bad" \
-  "placed_bank:make bank-check-placed bank-check-placed-bad"
+  "placed_bank:make bank-check-placed bank-check-placed-bad" \
+  "reset_x:make x-after-reset x-after-reset-bad"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
