@@ -895,7 +895,7 @@ module cqm_top_tb;
       flow_id_t lane_flow [16];
       foreach (lane_flow[k])
         lane_flow[k] = bank_flows[b][k];
-      pick_order(b, lane_flow, 24);
+      pick_order(b, lane_flow, 6);
       hot_bank_shares(b, bank_flows[b][0], bank_flows[b][1], 48, 192);
     end
 
@@ -903,72 +903,107 @@ module cqm_top_tb;
     finish_test();
   endtask
 
-  // bursts of one or two credits a lane, all of distinct flows, so that the messages
+  // a burst of one or two credits a lane, all of distinct flows, so that the messages
   // leave in pick order. A lane's second credit reaches the head of its FIFO one cycle
   // after the first.
-  task automatic pick_order(int bank, flow_id_t lane_flow [16], int bursts);
-    int credits [8];
-    int taken [8];
-    int last;
-    int newest;
-    int picks;
-    int lane;
-    int total;
-    int waited;
+  task automatic pick_burst(int bank, flow_id_t lane_flow [16], int credits [8], ref int last);
+    int       taken [8];
+    int       newest;
+    int       picks;
+    int       lane;
+    int       total;
+    int       waited;
     flow_id_t expected [$];
 
+    total = 0;
+    foreach (credits[k])
+      total += credits[k];
+    message_flows[bank].delete();
+    record_messages = 1'b1;
+    for (int j = 0; j < 2; j++)
+      for (int k = 0; k < 8; k++)
+        if (credits[k] > j)
+          push(k, lane_flow[k + 8 * j], 1);
+    waited = 0;
+    while (message_flows[bank].size() < total && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    record_messages = 1'b0;
+
+    // the lane before the first one picked is taken as the start
+    if (last < 0)
+      foreach (credits[k])
+        if (message_flows[bank].size() > 0 && lane_flow[k] == message_flows[bank][0])
+          last = (k + 7) % 8;
+    if (last < 0)
+      fail($sformatf("bank %0d sent no message of the first burst", bank));
+
+    foreach (taken[k])
+      taken[k] = 0;
+    for (int t = 0; expected.size() < total; t++) begin
+      picks = 0;
+      newest = last;
+      for (int step = 1; step <= 8 && picks < 4; step++) begin
+        lane = (last + step) % 8;
+        if (taken[lane] < credits[lane] && taken[lane] <= t) begin
+          expected.push_back(lane_flow[lane + 8 * taken[lane]]);
+          taken[lane]++;
+          picks++;
+          newest = lane;
+        end
+      end
+      last = newest;
+    end
+    if (message_flows[bank] != expected)
+      fail($sformatf("bank %0d credits a lane %p: messages %p, expected %p",
+                     bank, credits, message_flows[bank], expected));
+  endtask
+
+  // random bursts, then from every lane as the last one picked: a pick of three lanes,
+  // and a pick of four whose last lane still holds a credit. A burst on every lane
+  // after each shows where the pointer stands.
+  task automatic pick_order(int bank, flow_id_t lane_flow [16], int bursts);
+    int every [8] = '{default: 1};
+    int credits [8];
+    int total;
+    int last;
+
     last = -1;
+    pick_burst(bank, lane_flow, every, last);
     for (int burst = 0; burst < bursts; burst++) begin
-      // every other burst has one credit on every lane, which shows where the pointer stands
       total = 0;
-      while (total == 0) begin
+      while (total == 0)
         foreach (credits[k]) begin
-          credits[k] = burst % 2 == 0 ? 1 : $urandom_range(2);
+          credits[k] = $urandom_range(2);
           total += credits[k];
         end
-      end
+      pick_burst(bank, lane_flow, credits, last);
+      pick_burst(bank, lane_flow, every, last);
+    end
 
-      message_flows[bank].delete();
-      record_messages = 1'b1;
-      for (int j = 0; j < 2; j++)
-        for (int k = 0; k < 8; k++)
-          if (credits[k] > j)
-            push(k, lane_flow[k + 8 * j], 1);
-      waited = 0;
-      while (message_flows[bank].size() < total && waited < 100) begin
-        @(posedge clk);
-        waited++;
-      end
-      wait_cycles(4);
-      record_messages = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      credits = '{default: 0};
+      credits[lane] = 1;
+      pick_burst(bank, lane_flow, credits, last);
+      credits = '{default: 0};
+      credits[(lane + 2) % 8] = 1;
+      credits[(lane + 3) % 8] = 1;
+      credits[(lane + 5) % 8] = 1;
+      pick_burst(bank, lane_flow, credits, last);
+      pick_burst(bank, lane_flow, every, last);
 
-      if (last < 0)
-        foreach (credits[k])
-          if (message_flows[bank].size() > 0 && lane_flow[k] == message_flows[bank][0])
-            last = (k + 7) % 8;
-      if (last < 0)
-        fail($sformatf("bank %0d sent no message of the first burst", bank));
-
-      expected.delete();
-      foreach (taken[k])
-        taken[k] = 0;
-      for (int t = 0; expected.size() < total; t++) begin
-        picks = 0;
-        newest = last;
-        for (int step = 1; step <= 8 && picks < 4; step++) begin
-          lane = (last + step) % 8;
-          if (taken[lane] < credits[lane] && taken[lane] <= t) begin
-            expected.push_back(lane_flow[lane + 8 * taken[lane]]);
-            taken[lane]++;
-            picks++;
-            newest = lane;
-          end
-        end
-        last = newest;
-      end
-      if (message_flows[bank] != expected)
-        fail($sformatf("bank %0d credits a lane %p: messages %p, expected %p",
-                       bank, credits, message_flows[bank], expected));
+      credits = '{default: 0};
+      credits[lane] = 1;
+      pick_burst(bank, lane_flow, credits, last);
+      credits = '{default: 0};
+      for (int step = 1; step <= 4; step++)
+        credits[(lane + step) % 8] = 1;
+      credits[(lane + 4) % 8] = 2;
+      credits[(lane + 6) % 8] = 1;
+      pick_burst(bank, lane_flow, credits, last);
+      pick_burst(bank, lane_flow, every, last);
     end
     drain();
   endtask
@@ -1047,24 +1082,64 @@ module cqm_top_tb;
     end
   endtask
 
-  // every flow of the pool once: messages of one lane keep their order through
-  // the input buffer and the coalescing buffer
+  // a group of two to four distinct flows, then two credits of one flow in the next two
+  // cycles: the second merges into the entry that the first left open. The prefix moves
+  // the tail by three to five entries a round, so the entry lands on every place.
+  task automatic merge_at_every_entry(flow_id_t pool [$], flow_id_t flow, int rounds);
+    int prefix;
+    int waited;
+
+    record_messages = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      prefix = round % 3 + 2;
+      message_units.delete(flow);
+      for (int k = 0; k < prefix; k++)
+        push(k, pool[(round * 4 + k) % pool.size()], 1);
+      wait_cycles(1);
+      push(7, flow, 3);
+      push(7, flow, 3);
+      waited = 0;
+      while (!message_units.exists(flow) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(3);
+      if (!message_units.exists(flow))
+        message_units[flow] = {};
+      if (message_units[flow].size() != 1 || message_units[flow][0] != 6)
+        fail($sformatf("flow %h: two credits of 3 in consecutive groups behind %0d others gave messages of %p credits",
+                       flow, prefix, message_units[flow]));
+    end
+    record_messages = 1'b0;
+    drain();
+  endtask
+
+  // every flow of the pool once, so messages of one lane keep their order through both
+  // buffers: half at once to fill the coalescing buffer, then the rest in groups of one
+  // to four, which wait in the input buffer at small levels
   task automatic ordered_pass(flow_id_t pool [$]);
     flow_id_t order [$];
+    int       next;
+    int       size;
 
     order = pool;
     order.shuffle();
     flow_lane.delete();
     foreach (lane_flows[k])
       lane_flows[k].delete();
-    for (int k = 0; k < 8; k++)
-      lane_percent[k] = $urandom_range(100, 50);
     lane_order = 1'b1;
-    foreach (order[i])
-      push(i % 8, order[i], $urandom_range(3, 1));
+    for (next = 0; next < order.size() / 2; next++)
+      push(next % 8, order[next], $urandom_range(3, 1));
+    wait_lanes_empty(200);
+    size = 1;
+    while (next < order.size()) begin
+      for (int k = 0; k < size && next < order.size(); k++)
+        push(k, order[next++], $urandom_range(3, 1));
+      wait_cycles(size);
+      size = size % 4 + 1;
+    end
     drain();
     lane_order = 1'b0;
-    set_lane_percent(100);
   endtask
 
   // coalescing in every bank: a full buffer wrapping around, groups of one to four
@@ -1074,7 +1149,9 @@ module cqm_top_tb;
     merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 2);
     merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 1);
     merge_behind_backlog(pool, '{few[1], few[1], few[1], few[0]}, '{3, 3, 3, 2}, '{3, 3, 3, 7}, 1);
+    merge_at_every_entry(pool, few[2], 72);
     ordered_pass(pool);
+
     set_lane_percent(100);
     fill_random(8'hff, pool, 24);
     wait_lanes_empty(2000);
@@ -1090,10 +1167,10 @@ module cqm_top_tb;
     fill_random(8'hc0, few[0:1], 40);
     wait_lanes_empty(2000);
 
-    for (int burst = 0; burst < 3; burst++) begin
+    for (int burst = 0; burst < 4; burst++) begin
       for (int k = 0; k < 8; k++)
         lane_percent[k] = $urandom_range(100, 30);
-      fill_random(8'hff, burst == 1 ? few : pool, 15, 0, 3);
+      fill_random(8'hff, burst % 2 ? few : pool, 15, 0, 3);
       wait_lanes_empty(2000);
     end
     set_lane_percent(100);
