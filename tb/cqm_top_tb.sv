@@ -1115,9 +1115,9 @@ module cqm_top_tb;
   endtask
 
   // every flow of the pool once, so messages of one lane keep their order through both
-  // buffers: half at once to fill the coalescing buffer, then the rest in groups of one
-  // to four, which wait in the input buffer at small levels
-  task automatic ordered_pass(flow_id_t pool [$]);
+  // buffers. The first credits go at once and fill the coalescing buffer, the rest follow
+  // in groups of one to four, which wait in the input buffer at small levels.
+  task automatic ordered_pass(flow_id_t pool [$], int at_once);
     flow_id_t order [$];
     int       next;
     int       size;
@@ -1128,7 +1128,7 @@ module cqm_top_tb;
     foreach (lane_flows[k])
       lane_flows[k].delete();
     lane_order = 1'b1;
-    for (next = 0; next < order.size() / 2; next++)
+    for (next = 0; next < at_once; next++)
       push(next % 8, order[next], $urandom_range(3, 1));
     wait_lanes_empty(200);
     size = 1;
@@ -1150,7 +1150,10 @@ module cqm_top_tb;
     merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 1);
     merge_behind_backlog(pool, '{few[1], few[1], few[1], few[0]}, '{3, 3, 3, 2}, '{3, 3, 3, 7}, 1);
     merge_at_every_entry(pool, few[2], 72);
-    ordered_pass(pool);
+    ordered_pass(pool, pool.size() / 2);
+
+    // all at once: the input buffer fills up to its last places
+    ordered_pass(pool, pool.size());
 
     set_lane_percent(100);
     fill_random(8'hff, pool, 24);
@@ -1408,6 +1411,46 @@ module cqm_top_tb;
     end
   endtask
 
+  // in every macro of every bank, a write of one half keeps a neighbour of all ones or
+  // all zeros exactly as it was
+  task automatic neighbours_every_bank();
+    bit [31:0] ones;
+    bit [31:0] zeros;
+    flow_id_t  low;
+    flow_id_t  high;
+
+    ones = 32'h03ff_ffff;
+    zeros = '0;
+    for (int b = 0; b < 8; b++)
+      for (int m = 0; m < 4; m++) begin
+        low = flow_of(b, m, 50 + b, 0);
+        high = flow_of(b, m, 50 + b, 1);
+        reg_write(flow_address(low), ones);
+        reg_write(flow_address(high), ones);
+        reg_read(flow_address(low));
+        reg_write(flow_address(low), zeros);
+        reg_read(flow_address(high));
+        reg_write(flow_address(high), zeros);
+        reg_read(flow_address(low));
+        reg_write(flow_address(low), ones);
+        reg_read(flow_address(high));
+      end
+  endtask
+
+  // ports that differ only in the macro bits share a word address in every replica
+  task automatic port_macros();
+    port_id_t same_word [4];
+
+    foreach (same_word[m])
+      same_word[m] = {m[1:0], 8'h77};
+    foreach (same_word[m])
+      add_port(same_word[m]);
+    add_port(same_word[0]);
+    for (int r = 0; r < 8; r++)
+      foreach (same_word[m])
+        reg_read(port_address(same_word[m], r));
+  endtask
+
   // test: reg_rmw
 
   task automatic test_reg_rmw();
@@ -1486,6 +1529,8 @@ module cqm_top_tb;
     reg_read(flow_address(corrected));
 
     macros_every_bank(ports);
+    neighbours_every_bank();
+    port_macros();
 
     // one lookup per credit, so that the counters are exact
     for (int i = 0; i < 4; i++) begin
@@ -1734,6 +1779,18 @@ module cqm_top_tb;
     foreach (ports[i])
       for (int r = i % 2; r < 8; r += 3)
         reg_read(port_address(ports[i], r));
+
+    // positions with both flips disabled change nothing
+    for (int position = 0; position < PORT_CW_BITS; position++) begin
+      reg_write(control_address(), {position[5:0], 2'b00, position[5:0]});
+      if (position < FLOW_CW_BITS) begin
+        add_flow(sweep_flow, ports[0]);
+        reg_read(flow_address(sweep_flow));
+        reg_write(control_address(), {position[5:0], 2'b00, position[5:0]});
+      end
+      add_port(sweep_port);
+      reg_read(port_address(sweep_port, position % 8));
+    end
 
     // codeword layout: a double flip leaves the stored data bits visible in the read,
     // and a single flip at a check or parity position is corrected
