@@ -236,7 +236,7 @@ Counters are 16 bits, saturate at 65,535, and count lookups only. A port-table e
    * - ``[14]``
      - second flip enabled
 
-Other bits read 0. The next table write, of either table, stores its codeword with the enabled bits inverted, and the register then clears to 0. A port-table write applies the same flips in every replica. A position beyond the codeword (32 and up for a flow entry, 34 and up for a port entry) flips nothing. The register is cleared by ``rst_n``. Codeword layouts are in the specification (Error correction).
+Other bits read 0. The next table write, of either table, stores its codeword with the enabled bits inverted, and the register then clears to 0. A port-table write applies the same flips in every replica. A position beyond the codeword (32 and up for a flow entry, 34 and up for a port entry) flips nothing, and two enabled flips of the same position leave the bit as it was. The register is cleared by ``rst_n``. Codeword layouts are in the specification (Error correction).
 
 Where requests meet
 -------------------
@@ -318,7 +318,7 @@ Every port of the partition is registered inside it, except ``clk`` and the scan
    * - ``crd_token[2:0]``
      - out
      - 3
-     - credits that left the input buffer into S7 at the last edge, 0 to 4
+     - credits that entered S7 at the last edge, from the input buffer or straight from S6, 0 to 4
    * - ``msg_valid``
      - out
      - 1
@@ -334,7 +334,7 @@ Every port of the partition is registered inside it, except ``clk`` and the scan
    * - ``cfg_op[2:0]``
      - in
      - 3
-     - 0 flow read, 1 flow write, 2 port read, 3 port write, 4 counter read, 5 counter clear
+     - 0 flow read, 1 flow write, 2 port read, 3 port write, 4 counter read, 5 counter clear; 6 and 7 are reserved, do nothing and give no ``cfg_done``
    * - ``cfg_addr[10:0]``
      - in
      - 11

@@ -117,7 +117,7 @@ Concentrators and tokens
 
 Bank b has one concentrator. In each cycle it looks at the heads of the eight lane FIFOs of bank b and picks up to four of them, at most one per lane, in round-robin order starting at the lane after the last lane picked. It picks no more credits than it holds tokens. The picked credits are loaded into S3 as slots 0 to 3, packed from slot 0 in pick order, and each spends one token.
 
-A token stands for one place in the bank's input buffer. The token count resets to 40. The bank reports on ``crd_token`` the number of credits that moved from the input buffer into S7 at the last edge, the report passes two return spine registers, and the concentrator adds it to its count. The count is updated as ``count - picked + returned`` at every edge.
+A token stands for one place in the bank's input buffer. The token count resets to 40. The bank reports on ``crd_token`` the number of credits that entered S7 at the last edge, from the buffer or straight from S6, the report passes two return spine registers, and the concentrator adds it to its count. The count is updated as ``count - picked + returned`` at every edge.
 
 The round trip of a token, from the edge at which it is spent (S3) to the first edge at which it can be spent again, is eight cycles: S4, S5, S6 and S7 on the way out (the bank's token register is loaded with S7), then two return spine registers, the count register, and the next pick. Four credits a cycle therefore need 32 places. The input buffer has 40, which leaves one spare cycle on each path in case placed timing calls for an extra spine register. Without the margin a hot bank would get 3.56 credits per cycle with an extra register on the credit path, and 3.2 with one on both paths.
 
