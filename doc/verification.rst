@@ -1,0 +1,68 @@
+Kokand-CQM verification
+=======================
+
+The self-checking bench ``cqm_top_tb`` drives ``cqm_top`` at its ports only, with the core clock at the period that the sign-off command passes (941 ps) and ``reg_clk`` at 5.0 ns at a phase that no multiple of the core period meets. Its scoreboard uses the reference model (package ``cqm_model``), written from the specification: both extended Hamming codes, message composition, shadow tables and a per-flow ledger of credit units. Each run writes the tables it uses through the register port first, with contents that make (device, core, queue) unique for every flow, so that a message names its flow.
+
+Every message must carry a count that is a multiple of ``worth + 1``, from one to 15 credits, for a known flow. At the end of a run the bench drains the design and requires the message counts of each flow to add up to the credits accepted for it. Register reads are compared with the model, flags included.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - latency of each bank without contention; eight credits per cycle spread evenly with no register traffic; four per cycle into each bank in turn as the hot bank, with count-3 credits in groups such as X, X, X, Y over pending flows; the round-robin pick order from every pointer position; lane shares within one credit. Prints the FIGURE lines that the locked goals read.
+   * - ``test=hot``
+     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer.
+   * - ``test=backpressure``
+     - a lane streaming into a bank that pushes back while other lanes stream too; no credit lost or doubled.
+   * - ``test=reg_rmw``
+     - flow-table writes to flows in the macro that lookups read; flows that differ only in the macro bits; a neighbour with two injected flips stays uncorrectable after a write to the other half of its word.
+   * - ``test=reg_slots``
+     - register traffic beside lookups in every bank, with consecutive accesses of different data; reads against the model.
+   * - ``test=ecc``
+     - single and double flips in both tables through the injection register; messages, read flags and all four counters of every bank, each cleared alone.
+   * - ``test=reset_core``
+     - short and long core resets in mid-traffic, then hot traffic into a full buffer; a core reset just after an acknowledged write while the requester changes address and data; a request pending through a core reset; an access in the first cycle after the reset ends.
+   * - ``test=reset_reg``
+     - a register reset in mid-access (no acknowledge), then an access in the first ``reg_clk`` cycle after the reset ends, acknowledged exactly once.
+   * - ``test=reset_phase``
+     - each reset alone at random phases of both clocks in mid-traffic, with ``crd_ready``, ``msg_valid`` and ``reg_ack`` watched at the next edge.
+   * - ``test=random``, seeds 1 and 2
+     - random credits with counts 0 to 3, random lane valids and occasional register traffic.
+
+The eleven runs take 18 s together on this machine. The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
+
+Mutants
+-------
+
+The sign-off command's mutant draw passes at both levels: at the top 28 of 30 over all modules and 18 of 20 in control logic, at the bank 28 of 30 and 19 of 20 (``signoff run --only mutants``, bench of commit 21795b1). The weaknesses that remain:
+
+- A mutant on the merge logic of the coalescing buffer (the valid test of an allocated place, and the close of an entry that reaches 15) gives the specified messages in every test that was tried. It is believed to be unobservable, but that is not proven.
+- A mutant on the load condition of a bank's command-data register changes nothing unless the command data change in the cycle after a command. The register port's handshake keeps them stable, so no stimulus at the ports was found that shows it.
+- A mutant on one level of the input buffer's held count was caught in some runs with other seeds and not in others.
+- Two mutants, the coalescing buffer's tail meeting its head and one allocation place, were caught by random traffic in the sign-off draw and missed with other seeds, so a later draw can lose them.
+
+Own checks
+----------
+
+The project's own checks are in ``flow/checks.mk``. Each has a spoilt input under ``tests/cases`` on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``x-after-reset``
+     - four-state Icarus run of the RTL of both levels: no control output is X or Z under either reset or after its release
+   * - ``scan-shift``
+     - a pattern flushed through every chain of a stitched netlist with ``scan_en`` at 1
+   * - ``vt-mix``
+     - SLVT share at each level and over the whole design, at most 28%
+   * - ``flat-timing``
+     - both levels' final netlists with each bank's parasitics by path, per mode and corner
+   * - ``ir-sum``
+     - the static drop of the bank and the top added per rail, at most 3%
