@@ -1,7 +1,7 @@
 Kokand-CQM design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later on the plan and requirements alone. Each fault below was shown with a concrete failing case. The fixes are in the specification, and each row names the bench run or flow run that covers it. Severity is one of: breaks function, blocks a target, costs margin.
+The plan was reviewed before design work, and a second time later, each time from the requirements and the plan alone. Each fault below comes with a concrete failing case. The fixes are in the specification, and each row names the bench run or flow run that covers it. Severity is one of: breaks function, blocks a target, costs margin.
 
 .. list-table::
    :header-rows: 1
