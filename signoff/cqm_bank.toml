@@ -48,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the back end"
+
+# bits between the widest entry and the status bits of a read result read 0 in every read form
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]"]
+reason = "a port entry is 27 bits and a flow entry 26, and bits 27 to 29 of every read result are 0 (Kokand-CQM interface, Register map)"

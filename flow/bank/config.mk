@@ -23,6 +23,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -41,6 +42,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_replace.tcl
 export SCAN_ENABLE_PORT = scan_en
 export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BANK_FLOW_DIR)/pdn_open.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -59,8 +61,16 @@ export SCAN_OUT_PORT = scan_out
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/report_place_summary.tcl
 
 # clock tree and repair
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Routed and extracted, setup read 16 to 25 ps worse than at global route, so repair aims
+# above it. Slews came out up to 4 ps over the 320 ps limit after extraction.
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts_constraints.tcl
+export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree_setup.tcl
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree_finish.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_summary.tcl

@@ -1,0 +1,3 @@
+foreach blockage $::pin_edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
