@@ -94,5 +94,49 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 
      - 4,855
      - cqm_top_place.rst
+   * - cqm_bank
+     - route 5, M6 straps opened over the SRAM pin edges
+     - 7f6336b
+     - GDS
+     - -15.5
+     - -107.4
+     - +8.1
+     - 0
+     - 0
+     - 3,086
+     - cqm_bank_route.rst
+   * - cqm_bank
+     - route 6, setup margin 20 ps
+     - 7f6336b
+     - GDS
+     - -4.3
+     - -8.7
+     - +8.4
+     - 0
+     - 0
+     - 3,086
+     - cqm_bank_route.rst
+   * - cqm_bank
+     - route 7, setup margin 40 ps, slew margin 10%; sign-off PASS
+     - 7f6336b
+     - GDS, sign-off
+     - +7.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 3,086
+     - cqm_bank_route.rst
+   * - cqm_top
+     - 1, bank's own views, chains stitched, clock tree (after repair)
+     - this record's commit
+     - global route (stopped)
+     - +20.9
+     - 0
+     - +9.8
+     - 352
+     - 
+     - 5,642
+     - cqm_top_route.rst
 
-The top's runs are timed against a model of the bank made from its port budgets, not yet against the bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.
+The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

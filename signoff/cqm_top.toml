@@ -1,4 +1,4 @@
-include = "signoff/cqm_top.limits.toml"
+include = ["signoff/cqm_top.limits.toml", "signoff/cqm_top.bumps.toml"]
 design = "design.json"
 
 # the bank's views come from its own build; -D bank=FOLDER points at others

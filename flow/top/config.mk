@@ -64,3 +64,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # cells that the placer pulls toward the north pins over the upper banks come back to the spine
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 170}
+
+# scan: four clk chains on scan_in[3:0] and the reg_clk chain on scan_in[4], stitched by
+# placement after global placement; the banks' chains go straight to their own ports
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_DOMAINS = clk 4 reg_clk 1
+export SCAN_BAND_UM = 2.16
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/report_place_summary.tcl
+
+# clock tree: the banks stay on the builder's macro tree, which balances each bank's clock
+# pin against the insertion delay that its timing view states
+export CTS_DETACH_MASTERS = none
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree_setup.tcl
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree_finish.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_summary.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -9,7 +9,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-pin-order top-picture top-early
+.PHONY: top-synth top-floorplan top-place top-pin-order top-picture top-early \
+  top-cts top-grt top-route top-final top-route-picture top-bumps
 
 # the netlist alone needs no view of the bank
 top-synth:
@@ -28,6 +29,24 @@ top-place: top-floorplan
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_OUT)/placed.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place
 	cp $(TOP_LOGS)/3_7_report_place.log $(TOP_OUT)/report_place.log
+
+# the back end from the detailed placement on; congestion and timing are judged at
+# global route, before detailed routing
+top-cts:
+	$(TOP_ORFS) cts
+
+top-grt:
+	$(TOP_ORFS) grt
+
+top-route:
+	$(TOP_ORFS) route
+
+# fill, extraction, the final report and the GDS, copied where the sign-off reads them
+top-final:
+	$(TOP_ORFS) finish
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
 
 top-pin-order: $(TOP_OUT)/placed.odb
 	PIN_ORDER_DB=$< PIN_ORDER_CSV=$(TOP_OUT)/pin_order.csv \
@@ -49,3 +68,10 @@ top-early:
 	signoff run signoff/cqm_top.toml --early $(TOP_EARLY_INPUT) --out build/cqm_top_early
 
 early: top-early
+
+# bump sites of the top and the static drop sources under them, written into the sign-off
+# configuration's part that the generator owns; the grid is the floorplan's
+TOP_BUMP_PITCH_UM = 43.2
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	BUMP_ODB=$< BUMP_TOML=signoff/cqm_top.bumps.toml BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_STRAP_PITCH_UM=21.6 \
+	  openroad -no_init -exit scripts/bump_sites.tcl -log $(TOP_OUT)/bumps.log

@@ -1,6 +1,6 @@
 # Kokand-CQM
 
-Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. The design is not signed off yet: both levels are placed, and routing and the full sign-off run are the next work.
+Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. The design is not signed off yet: `cqm_bank` is routed and passes its full sign-off run (SIGNOFF PASS, bank route run 7); `cqm_top` is placed and clock-tree built against the bank's views, and its global route still overflows.
 
 ![cqm_top after detailed placement](runs/pictures/cqm_top_place.png)
 
@@ -13,16 +13,16 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | Latency, credit to message, every bank | at most 15, equal for all | 14 for every bank | bench `test=workload`, commit 0aae801 |
 | Throughput, spread over banks | 8.0 credits per cycle | 8.0 | bench `test=workload`, commit 0aae801 |
 | Throughput, one hot bank | 4.0 credits per cycle | 4.0 | bench `test=workload`, commit 0aae801 |
-| Core clock at SS, bank placed | 941 ps | +1.2 ps setup slack (ideal clock) | bank placement at depth 46, 0aae801 |
-| Core clock at SS, top placed | 941 ps | +34.8 ps setup slack (ideal clock, bank budget model) | top placement run 9, 1b080cc |
+| Core clock, bank routed | 941 ps | setup +7.1 ps at SS, hold +7.6 ps at FF, sign-off with extracted parasitics | `signoff run signoff/cqm_bank.toml --record`, bank route run 7, 7f6336b |
+| Core clock at SS, top | 941 ps | +20.9 ps setup, +9.8 ps hold after the clock tree (placement parasitics, bank's own views) | top run 1, runs/cqm_top_route.rst |
 | Cells per bank | about 22,000 | 21,754 after synthesis, 21,297 placed | runs/cqm_bank_depth.rst |
 | Top's own cells | about 16,000 | 29,691 placed | top placement run 9 |
 | SLVT share | at most 28% | bank 25.1%, top 22.7%, whole design 24.7% (placed) | `make vt-mix` on the placed databases of 0aae801 and 1b080cc |
-| Bank utilization | 52% at the routed stage | 50.4% placed | runs/cqm_bank_depth.rst |
+| Bank utilization | 52% at the routed stage | 52.0% routed (die 100.44 x 145.26 um, 14,590 um2) | bank route run 7, runs/cqm_bank_route.rst |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 18, bank 28 and 19 | `signoff run --only mutants`, bench of 21795b1 |
-| Static IR drop | 3% per rail (1% bank, 2% top) | not run | |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.36% (pins as sources); top not run | bank route run 7 sign-off |
 | Setup and hold with parasitics, every mode and corner | no negative slack | not run | |
-| DRC and LVS | clean | not run | |
+| DRC and LVS | clean | bank passes sign-off's drc (36 of 165 windows, the command's sampling) and lvs; top not run | bank route run 7 sign-off |
 
 Figures marked as placed rest on placement parasitics and an ideal clock, and the top's on a model of the bank built from its port budgets. The SRAMs have a typical-only timing view, so every figure that crosses an SRAM is an estimate with a 10% derate.
 
@@ -72,8 +72,9 @@ Done: the specification, interface and design review (doc/), the RTL of both lev
 
 Open, and not signed off:
 
-- Clock trees, routing, GDS and the hand-off views (abstract, Liberty per corner) of both levels; the full `signoff run` at both levels has not been made, so no check beyond lock, design, bench, mutants, placement and the early timing checks has a verdict.
-- The top's own five scan chains are not stitched (`make scan-shift-top` fails on chains 0 to 4), and the top is placed against a model of the bank built from its port budgets, not against the bank's own views.
-- The flat timing of both levels with extracted parasitics and the IR sum need the routed levels. The flat-timing estimate on the placed netlists shows -8.0 ps of hold at FF on the flow-table write enables, before any hold repair.
+- The bank is routed, streamed to GDS, has its abstract and one Liberty view per corner (each written in a session of its own), and passes `signoff run signoff/cqm_bank.toml` (runs/cqm_bank_route.rst, figures in runs/signoff.csv).
+- The top is not routed: run 1 against the bank's views stitched the top's five chains and built the clock tree, but the tree's insertion delay is about 740 ps with 5,710 hold buffers, and global route left 352 overflows on M4 in one gcell row across the upper banks (runs/cqm_top_route.rst). The plan's clock trunk is not built. No sign-off run of the top has been made, so no check beyond lock, design, bench, mutants and the early checks has a verdict there.
+- Static drop sources of the top are its M9 bump sites (signoff/cqm_top.bumps.toml, generated by `make top-bumps`); not yet run.
+- The flat timing of both levels with extracted parasitics, the IR sum and the top's shift simulation need the routed top. `make signoff` (every level from a clean checkout) does not exist yet. The flat-timing estimate on the placed netlists shows -8.0 ps of hold at FF on the flow-table write enables, before any hold repair.
 - The top's own cell count (29,691 placed) is over the plan's estimate of 16,000, mostly in the 64 lane FIFOs, and within the ceiling of 48,000 that the specification's limit allows after synthesis.
 - Coverage is not run yet; it joins CI at RTL freeze.
