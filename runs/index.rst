@@ -129,7 +129,7 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - cqm_bank_route.rst
    * - cqm_top
      - 1, bank's own views, chains stitched, clock tree (after repair)
-     - this record's commit
+     - 5a516d4
      - global route (stopped)
      - +20.9
      - 0
