@@ -214,6 +214,44 @@ Sign-off
 
 with setup slack 7.1 ps, hold slack 7.6 ps, 9,596 timed endpoints, 36.4 mW (31.1 mW of it the SRAMs' stated power), static drop 0.36% (2.5 mV), 213,425 um of wire and no router violation. It wrote the figures to ``runs/signoff.csv``. The run before it, without ``--record``, failed only ``record``, since the file had no row. The deck ran on 36 of the die's 165 windows, and 11,958 markers in 14 rules that stock blocks also break are not judged by the command; that is the command's note, and the rest of the die was not run here.
 
+Rebuild (run 8)
+---------------
+
+The build folder was lost between sessions, so run 7's flow was run again from an empty folder (``make bank-final bank-views`` at 8 threads, 43 minutes). It is the database that the top and the sign-off read from here on. The script that hangs the SRAM clocks had learned ``CTS_DETACH_MASTERS`` for the top in the meantime; the bank does not set it, so the same pins were detached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 8
+   * - Setup, final report (SS)
+     - +7.1 ps
+     - +9.3 ps
+   * - Hold, final report (FF)
+     - +7.2 ps
+     - +8.6 ps
+   * - Cells (hold buffers)
+     - 22,540 (743 to 775)
+     - 22,585 (796)
+   * - Cell area
+     - 3,086.4 um2
+     - 3,089.9 um2
+   * - Detailed route
+     - 0 violations
+     - 0 violations, 21 minutes
+   * - Cells, taps and macros over the core
+     - 52.01%
+     - 52.03%
+
+Register clock latency at SS is 194.6 to 223.2 ps and the SRAM clock pins 207.8 to 235.1 ps. The slow timing view gives a clock tree path of 142.4 to 186.6 ps at ``clk``.
+
+``signoff run signoff/cqm_bank.toml --record`` on run 8 printed::
+
+    SIGNOFF PASS cqm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup slack 9.3 ps, hold slack 7.5 ps, 36.4 mW and 213,330 um of wire, and replaced run 7's figures in ``runs/signoff.csv``. It took 13 minutes at 6 threads.
+
 Outline for 52%
 ---------------
 
@@ -234,4 +272,4 @@ Not done or not checked
 - The tree's spread at the registers is about 33 ps at SS, most of it between leaves. No useful skew was tried on the coalescing-buffer paths.
 - The M6 gaps cut each strap into five pieces over the SRAM rows. Drop at sign-off stays at 0.36% of the supply, but the straps over the pin edges no longer carry current across the bank.
 - The M5 strap at x = 57.8 um meets the supply pins of ``u_port_ram.u_ram2`` only at its back edge, and pdngen skips 55 vias there (``PDN-0110``). The macro is connected through its other strap.
-- The tree at the bank was built with ``flow/common/clock_tree_setup.tcl`` before it learned ``CTS_DETACH_MASTERS`` for the top. The bank does not set it, so the script detaches the same pins as before; the bank was not rebuilt after that edit.
+- Run 8 repeats run 7's flow after ``flow/common/clock_tree_setup.tcl`` learned ``CTS_DETACH_MASTERS``, and its figures differ by a few ps and a few dozen cells. No run was made to find which of the two changes (that edit, or run-to-run variation of the threaded steps) moved them.

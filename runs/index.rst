@@ -127,6 +127,17 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 0
      - 3,086
      - cqm_bank_route.rst
+   * - cqm_bank
+     - route 8, run 7 rebuilt from an empty folder; sign-off PASS
+     - 78ae18a
+     - GDS, sign-off
+     - +9.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,090
+     - cqm_bank_route.rst
    * - cqm_top
      - 1, bank's own views, chains stitched, clock tree (after repair)
      - 5a516d4

@@ -39,8 +39,8 @@ run_group() {
 
 # function checks of both levels, the bank through placement, the top's netlist
 run_group \
-  "function_top:signoff run signoff/cqm_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_top" \
-  "function_bank:signoff run signoff/cqm_bank.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_bank" \
+  "function_top:signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function_top" \
+  "function_bank:signoff run signoff/cqm_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function_bank" \
   "bank_place:make bank-place NUM_CORES=4" \
   "top_synth:make top-synth NUM_CORES=2"
 
