@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD := build
 NUM_CORES ?= 8
 
-.PHONY: all bench bench-bank mutants mutants-bank bank-check-placed bank-check-placed-bad ci clean-build
+.PHONY: all bench bench-bank mutants mutants-bank bank-check-placed bank-check-placed-bad ci signoff clean-build
 
 all: bench
 
@@ -36,6 +36,11 @@ bank-check-placed-bad:
 
 ci:
 	bash scripts/ci_steps.sh
+
+# both levels from the sources to GDS, the sign-off of each and the project's own checks;
+# it takes hours, so it stays out of CI
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff_steps.sh
 
 clean-build:
 	rm -rf $(BUILD)/*

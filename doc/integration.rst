@@ -10,7 +10,7 @@ The die is the L itself. Its vertices are (0, 0), (327, 0), (327, 146), (545, 14
 
 The banks stand in two rows with their pin edges facing the spine between them. The lower row is placed in R0 with its pins on the north edge of each bank, the upper row in MX with its pins on the south edge. The upper row is centred on the die, which puts bank 5 under the middle of the north edge.
 
-.. list-table:: Banks (100.008 by 145.26 um each)
+.. list-table:: Banks (100.44 by 145.26 um each, lower-left corner of the placed outline)
    :header-rows: 1
 
    * - Instance
@@ -19,38 +19,38 @@ The banks stand in two rows with their pin edges facing the spine between them. 
      - y
    * - ``u_bank0``
      - R0
-     - 2.520
+     - 1.440
      - 0
    * - ``u_bank1``
      - R0
-     - 110.520
+     - 109.872
      - 0
    * - ``u_bank2``
      - R0
-     - 218.520
+     - 218.304
      - 0
    * - ``u_bank3``
      - MX
-     - 2.520
+     - 1.440
      - 179.550
    * - ``u_bank4``
      - MX
-     - 112.488
+     - 111.840
      - 179.550
    * - ``u_bank5``
      - MX
-     - 222.504
+     - 222.288
      - 179.550
    * - ``u_bank6``
      - MX
-     - 332.520
+     - 332.736
      - 179.550
    * - ``u_bank7``
      - MX
-     - 442.536
+     - 443.184
      - 179.550
 
-Channels between banks are 8 um wide in the lower row and 10 um wide in the upper row. The top's own logic is placed in three areas:
+Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um wide in the upper row. The top's own logic is placed in two areas. The channels hold no cells, since a net between two of them would have no horizontal layer over the bank between them.
 
 .. list-table:: Areas of the top's logic
    :header-rows: 1
@@ -60,15 +60,37 @@ Channels between banks are 8 um wide in the lower row and 10 um wide in the uppe
      - Contents
    * - Spine
      - y from 145.26 to 179.55, x from 1.0 to 544.0
-     - ingress at the west end, concentrators, credit and token spine registers, message spine registers, register block, egress registers of banks 3 to 7
+     - ingress at the west end, concentrators, credit and token spine registers, message spine registers, register block, buffers of the north pins, egress registers of banks 3 to 7
    * - Egress channel
-     - x from 318.5 to 327, y from 0 to 145.26
+     - x from 318.744 to 327, y from 0 to 145.26
      - egress registers of banks 0 to 2, beside their pins
-   * - Upper channels
-     - the four channels between banks 3 to 7
-     - buffers of the north pins, which stand above them
 
 Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only: straps of 1.6 um on a 10.8 um pitch on M8 and a 21.6 um pitch on M9, which reach the banks' M6 supply straps through stacked vias.
+
+Clock tree
+----------
+
+The ``clk`` pin stands at the middle of the north edge, over bank 5. Its wire crosses the bank on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). The tree builder grows the register tree from that buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``).
+
+A bank's flip-flops are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS. The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of that range, 164.5 ps. A bank that arrives early gets buffers in series before its pin. The register tree would be delayed at its root if the banks arrived late on average. ``reg_clk`` has its own small tree from its pin.
+
+.. list-table:: Clock arrival at SS after the tree, top run 4 (placement parasitics)
+   :header-rows: 1
+
+   * - Sinks
+     - Pins
+     - Arrival (ps)
+   * - clk registers of the top, mean
+     - 7,522
+     - 507.4
+   * - Bank clock pins
+     - 8
+     - 335.4 to 361.4
+   * - Clock gates
+     - 256
+     - 398.4 to 462.1
+
+The target for the bank pins was 345.0 ps, the mean register arrival before timing repair less 164.5 ps. The chains took 0 to 3 delay buffers each and met it within 16.4 ps.
 
 Pins
 ----

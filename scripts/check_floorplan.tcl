@@ -17,6 +17,26 @@ set targets {
     supply_pin_layer M6
     scan_enable scan_en
   }
+  top {
+    outline_um {545.0 325.0}
+    outline_tolerance 0.02
+    notch_um {218.0 146.0}
+    clock_port clk
+    clock_offset_um 1.0
+    pin_sides {crd_* west reg_* north rst_n north clk north scan_* north}
+    message_lanes {notch_west {0 1 2} notch_north {3 4 5 6 7}}
+    message_bits 32
+    edge_layers {west M4 north M7 notch_north M5 notch_west M4}
+    bank_master cqm_bank
+    bank_rows {south {orientation R0 banks {0 1 2}} north {orientation MX banks {3 4 5 6 7}}}
+    bank_edge_um 0.27
+    max_channel_um 12.0
+    top_routing_layer M7
+    macro_supply_layers {M8 M9}
+    supply_pin_layer M9
+    scan_enable scan_en
+    bank_chains 4
+  }
 }
 
 set failures {}
@@ -45,6 +65,75 @@ proc box_of {rect} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
+# The core polygon comes with a point at every row boundary, so repeated points and
+# points in the middle of a straight side are dropped.
+proc polygon_corners {polygon} {
+  set points [$polygon getPoints]
+  set all {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    set here [list [$point getX] [$point getY]]
+    if {$here ne [lindex $all end]} {
+      lappend all $here
+    }
+  }
+  if {[llength $all] > 1 && [lindex $all 0] eq [lindex $all end]} {
+    set all [lrange $all 0 end-1]
+  }
+  set count [llength $all]
+  set corners {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $all [expr {($i + $count - 1) % $count}]] x_before y_before
+    lassign [lindex $all $i] x y
+    lassign [lindex $all [expr {($i + 1) % $count}]] x_after y_after
+    if {($x_before == $x && $x == $x_after) || ($y_before == $y && $y == $y_after)} continue
+    lappend corners [list $x $y]
+  }
+  return $corners
+}
+
+proc polygon_area {corners} {
+  set twice 0.0
+  foreach a $corners b [concat [lrange $corners 1 end] [lrange $corners 0 0]] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set twice [expr {$twice + double($x0) * $y1 - double($x1) * $y0}]
+  }
+  return [expr {abs($twice) / 2}]
+}
+
+# the southeast part of the bounding box that an L-shaped die leaves out, or empty
+proc notch_box {block} {
+  lassign [box_of [$block getDieArea]] x0 y0 x1 y1
+  set corners [polygon_corners [$block getDieAreaPolygon]]
+  foreach corner $corners {
+    lassign $corner x y
+    if {$x != $x0 && $x != $x1 && $y != $y0 && $y != $y1 && [list $x $y0] in $corners && [list $x1 $y] in $corners} {
+      return [list $x $y0 $x1 $y]
+    }
+  }
+  return {}
+}
+
+# straight edges of the die, named as in the pin-order file
+proc die_edges {block} {
+  lassign [box_of [$block getDieArea]] x0 y0 x1 y1
+  set corners [polygon_corners [$block getDieAreaPolygon]]
+  set edges {}
+  foreach a $corners b [concat [lrange $corners 1 end] [lrange $corners 0 0]] {
+    lassign $a xa ya
+    lassign $b xb yb
+    if {$xa == $xb} {
+      set name [expr {$xa == $x0 ? "west" : ($xa == $x1 ? "east" : "notch_west")}]
+      lappend edges [list $name x $xa [expr {min($ya, $yb)}] [expr {max($ya, $yb)}]]
+    } else {
+      set name [expr {$ya == $y0 ? "south" : ($ya == $y1 ? "north" : "notch_north")}]
+      lappend edges [list $name y $ya [expr {min($xa, $xb)}] [expr {max($xa, $xb)}]]
+    }
+  }
+  return $edges
+}
+
 # literal export lines of a config.mk, without the values that make would expand
 proc read_settings {path} {
   set settings {}
@@ -67,7 +156,6 @@ proc layer_number {name} {
 
 proc check_outline {block target settings} {
   set die [$block getDieArea]
-  set core [$block getCoreArea]
   lassign [dict get $target outline_um] width height
   set tolerance [dict get $target outline_tolerance]
   set die_width [microns [$die dx]]
@@ -75,24 +163,42 @@ proc check_outline {block target settings} {
   if {abs($die_width - $width) > $tolerance * $width || abs($die_height - $height) > $tolerance * $height} {
     fail outline "die is $die_width x $die_height um, target $width x $height"
   }
-  foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+
+  if {[dict exists $target notch_um]} {
+    lassign [dict get $target notch_um] notch_width notch_height
+    set notch [notch_box $block]
+    if {$notch eq {}} {
+      fail outline "the die has no southeast notch"
+    } else {
+      lassign [lmap value $notch {microns $value}] x0 y0 x1 y1
+      puts [format "notch from (%.3f, %.3f) to (%.3f, %.3f) um" $x0 $y0 $x1 $y1]
+      if {abs($x1 - $x0 - $notch_width) > $tolerance * $notch_width || abs($y1 - $y0 - $notch_height) > $tolerance * $notch_height} {
+        fail outline "notch is [expr {$x1 - $x0}] x [expr {$y1 - $y0}] um, target $notch_width x $notch_height"
+      }
+    }
+  }
+
+  # a rectangle is given by two corners, a polygon by all of its corners
+  foreach {name polygon} [list DIE_AREA [$block getDieAreaPolygon] CORE_AREA [$block getCoreAreaPolygon]] {
     if {![dict exists $settings $name]} {
       fail settings "$name is not set"
       continue
     }
-    set wanted [lmap value [dict get $settings $name] {expr {double($value)}}]
-    set found [lmap value [box_of $box] {microns $value}]
-    foreach a $wanted b $found {
-      if {abs($a - $b) > 0.001} {
-        fail settings "$name is $wanted in the settings and $found in the database"
-        break
-      }
+    set values [dict get $settings $name]
+    if {[llength $values] == 4} {
+      lassign $values x0 y0 x1 y1
+      set values [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]
+    }
+    set wanted [lsort [lmap {x y} $values {format "%.3f %.3f" $x $y}]]
+    set found [lsort [lmap corner [polygon_corners $polygon] \
+      {format "%.3f %.3f" [microns [lindex $corner 0]] [microns [lindex $corner 1]]}]]
+    if {$wanted ne $found} {
+      fail settings "$name has corners [join $wanted {, }] in the settings and [join $found {, }] in the database"
     }
   }
 }
 
 proc check_utilization {block target} {
-  set core [$block getCoreArea]
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -100,10 +206,13 @@ proc check_utilization {block target} {
       set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
-  set area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [expr {[polygon_area [polygon_corners [$block getCoreAreaPolygon]]] / $dbu / $dbu}]
   set percent [expr {100.0 * $used / $area}]
   puts [format "utilization %.1f%% of %.0f um2" $percent $area]
-  if {$percent > [dict get $target max_utilization_pct]} {
+  if {![dict exists $target max_utilization_pct]} {
+    puts "no utilization limit is set for $::env(CHECK_LEVEL)"
+  } elseif {$percent > [dict get $target max_utilization_pct]} {
     fail utilization [format "%.1f%% over the limit of %.1f%%" $percent [dict get $target max_utilization_pct]]
   }
 }
@@ -166,6 +275,84 @@ proc check_pins {block target} {
       }
     }
   }
+}
+
+# edge that a port belongs on; message lanes go by bank
+proc wanted_edge {name target} {
+  if {[regexp {^msg_(valid|data)\[(\d+)\]$} $name -> kind bit]} {
+    set lane [expr {$kind eq "valid" ? $bit : $bit / [dict get $target message_bits]}]
+    dict for {edge lanes} [dict get $target message_lanes] {
+      if {$lane in $lanes} {
+        return $edge
+      }
+    }
+    return {}
+  }
+  dict for {pattern edge} [dict get $target pin_sides] {
+    if {[string match $pattern $name]} {
+      return $edge
+    }
+  }
+  return {}
+}
+
+proc check_pin_sides {block target} {
+  set edges [die_edges $block]
+  set layers [dict get $target edge_layers]
+  set counts {}
+  set clock [dict get $target clock_port]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set wanted [wanted_edge $name $target]
+    if {$wanted eq {}} {
+      fail pins "$name belongs to no group of pins"
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+      fail pins "$name is not placed"
+      continue
+    }
+    foreach bpin $bpins {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set found {}
+        foreach edge $edges {
+          lassign $edge edge_name axis at from to
+          if {$axis eq "x" && ([$box xMin] == $at || [$box xMax] == $at) && $y >= $from && $y <= $to} {
+            set found $edge
+          }
+          if {$axis eq "y" && ([$box yMin] == $at || [$box yMax] == $at) && $x >= $from && $x <= $to} {
+            set found $edge
+          }
+        }
+        if {$found eq {}} {
+          fail pins [format "%s at (%.3f, %.3f) um is on no edge of the die" $name [microns $x] [microns $y]]
+          continue
+        }
+        lassign $found edge_name axis at from to
+        dict incr counts $edge_name
+        if {$edge_name ne $wanted} {
+          fail pins "$name is on the $edge_name edge, not on the $wanted edge"
+          continue
+        }
+        if {$layer ne [dict get $layers $edge_name]} {
+          fail pins "$name is on $layer, not [dict get $layers $edge_name]"
+        }
+        if {$name eq $clock} {
+          set offset [microns [expr {($axis eq "y" ? $x : $y) - ($from + $to) / 2}]]
+          puts [format "%s %.3f um from the middle of the %s edge" $clock $offset $edge_name]
+          if {abs($offset) > [dict get $target clock_offset_um]} {
+            fail pins [format "%s is %.3f um from the middle of the %s edge" $clock $offset $edge_name]
+          }
+        }
+      }
+    }
+  }
+  puts "pins [join [lmap {edge count} $counts {format "%s %d" $edge $count}] {, }]"
 }
 
 # ASAP7 fakeram pins lie on the west edge of the master
@@ -243,6 +430,113 @@ proc check_macros {block target} {
   return $macros
 }
 
+# banks by index, each row in place on its core edge with its pin edge toward the spine
+proc check_banks {block target} {
+  set master_name [dict get $target bank_master]
+  set core [box_of [$block getCoreArea]]
+  set die [box_of [$block getDieArea]]
+  set notch [notch_box $block]
+  set tolerance [expr {round([dict get $target bank_edge_um] * [$block getDbUnitsPerMicron])}]
+
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      incr count
+    }
+  }
+  set expected 0
+  dict for {row spec} [dict get $target bank_rows] {
+    incr expected [llength [dict get $spec banks]]
+  }
+  if {$count != $expected} {
+    fail macros "$count instances of $master_name, expected $expected"
+  }
+
+  set banks {}
+  dict for {row spec} [dict get $target bank_rows] {
+    foreach index [dict get $spec banks] {
+      set inst [$block findInst u_bank$index]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+        fail macros "no u_bank$index of $master_name"
+        continue
+      }
+      dict set banks $index $inst
+      lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+      set orientation [$inst getOrient]
+      set status [$inst getPlacementStatus]
+      puts [format "u_bank%d %s %s at (%.3f, %.3f) um" $index $orientation $status [microns $x0] [microns $y0]]
+      if {$orientation ne [dict get $spec orientation]} {
+        fail macros "u_bank$index has orientation $orientation, not [dict get $spec orientation]"
+      }
+      if {$status ni {LOCKED FIRM}} {
+        fail macros "u_bank$index is $status, not fixed"
+      }
+      set gap [expr {$row eq "south" ? $y0 - [lindex $core 1] : [lindex $core 3] - $y1}]
+      if {abs($gap) > $tolerance} {
+        fail macros "u_bank$index stands [microns $gap] um off the $row core edge"
+      }
+      if {$notch ne {} && [overlaps [box_of [$inst getBBox]] $notch]} {
+        fail macros "u_bank$index overlaps the notch"
+      }
+      if {$x0 < [lindex $die 0] || $y0 < [lindex $die 1] || $x1 > [lindex $die 2] || $y1 > [lindex $die 3]} {
+        fail macros "u_bank$index reaches outside the die"
+      }
+    }
+  }
+  dict for {index inst} $banks {
+    dict for {other other_inst} $banks {
+      if {$other > $index && [overlaps [box_of [$inst getBBox]] [box_of [$other_inst getBBox]]]} {
+        fail macros "u_bank$index overlaps u_bank$other"
+      }
+    }
+  }
+  return $banks
+}
+
+# gaps between neighbouring banks of a row; the spine and the egress channel are printed only
+proc check_channels {block target banks} {
+  set limit [dict get $target max_channel_um]
+  set lower_top {}
+  set lower_east {}
+  set upper_bottom {}
+  dict for {row spec} [dict get $target bank_rows] {
+    set placed {}
+    foreach index [dict get $spec banks] {
+      if {[dict exists $banks $index]} {
+        lappend placed [list $index [[dict get $banks $index] getBBox]]
+      }
+    }
+    set placed [lsort -integer -index 0 [lmap entry $placed {list [[lindex $entry 1] xMin] {*}$entry}]]
+    foreach a [lrange $placed 0 end-1] b [lrange $placed 1 end] {
+      lassign $a -> index_a box_a
+      lassign $b -> index_b box_b
+      set width [microns [expr {[$box_b xMin] - [$box_a xMax]}]]
+      puts [format "channel u_bank%d to u_bank%d %.3f um" $index_a $index_b $width]
+      if {$width > $limit} {
+        fail channels [format "u_bank%d to u_bank%d is %.3f um, over %.1f um" $index_a $index_b $width $limit]
+      }
+    }
+    foreach entry $placed {
+      set box [lindex $entry 2]
+      if {$row eq "south"} {
+        lappend lower_top [$box yMax]
+        lappend lower_east [$box xMax]
+      } else {
+        lappend upper_bottom [$box yMin]
+      }
+    }
+  }
+  if {[llength $lower_top] && [llength $upper_bottom]} {
+    puts [format "spine %.3f um tall, not held to the channel limit" \
+      [microns [expr {[tcl::mathfunc::min {*}$upper_bottom] - [tcl::mathfunc::max {*}$lower_top]}]]]
+  }
+  set notch [notch_box $block]
+  if {$notch ne {} && [llength $lower_east]} {
+    puts [format "egress channel %.3f um wide, not held to the channel limit" \
+      [microns [expr {[lindex $notch 0] - [tcl::mathfunc::max {*}$lower_east]}]]]
+  }
+}
+
 proc check_keepouts {block target macros} {
   lassign [dict get $target keepout_um] keep_x keep_y
   set dbu [$block getDbUnitsPerMicron]
@@ -281,18 +575,49 @@ proc check_layers {block target settings} {
   set top [layer_number [dict get $target top_routing_layer]]
   if {![dict exists $settings MAX_ROUTING_LAYER]} {
     fail layers "MAX_ROUTING_LAYER is not set"
-  } elseif {[layer_number [dict get $settings MAX_ROUTING_LAYER]] > $top} {
-    fail layers "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], above [dict get $target top_routing_layer]"
+  } elseif {[dict get $settings MAX_ROUTING_LAYER] ne [dict get $target top_routing_layer]} {
+    fail layers "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not [dict get $target top_routing_layer]"
   }
 
+  # Supply above the top routing layer is allowed only on the macro supply layers, which
+  # are also the only supply layers over a macro. The via stacks down to a macro's own
+  # straps leave fill pads on the layers between, which are not straps.
+  set macro_layers {}
+  set macros {}
+  if {[dict exists $target macro_supply_layers]} {
+    set macro_layers [dict get $target macro_supply_layers]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [$inst getName] [box_of [$inst getBBox]]]
+      }
+    }
+  }
+  set notch [notch_box $block]
   foreach net [$block getNets] {
+    set reported {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} continue
-        set layer [$box getTechLayer]
-        if {[layer_number [$layer getName]] > $top} {
-          fail layers "supply wire of [$net getName] on [$layer getName]"
-          break
+        set layer [[$box getTechLayer] getName]
+        set shape [box_of $box]
+        if {[layer_number $layer] > $top && $layer ni $macro_layers} {
+          set problem "on $layer"
+        } elseif {$notch ne {} && [overlaps $shape $notch]} {
+          set problem "on $layer in the notch"
+        } else {
+          set problem {}
+          if {$layer ni $macro_layers && [$box getWireShapeType] ne "DRCFILL"} {
+            foreach macro $macros {
+              if {[overlaps $shape [lindex $macro 1]]} {
+                set problem "on $layer over [lindex $macro 0]"
+                break
+              }
+            }
+          }
+        }
+        if {$problem ne {} && $problem ni $reported} {
+          lappend reported $problem
+          fail layers "supply wire of [$net getName] $problem"
         }
       }
     }
@@ -383,50 +708,161 @@ proc check_scan {block target settings} {
   if {$scan_flops == 0} {
     fail scan "no scan flip-flop"
   }
-  if {[dict exists $settings SCAN_CHAINS]} {
-    check_chains $block $settings $scan_flops
+  check_chains $block $settings $scan_flops
+  if {[dict exists $target bank_chains]} {
+    check_bank_chains $block $target $settings
   }
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# chains by clock port in SCAN_DOMAINS, or SCAN_CHAINS chains of any clock
+proc chain_domains {settings} {
+  if {[dict exists $settings SCAN_DOMAINS]} {
+    return [dict get $settings SCAN_DOMAINS]
+  }
+  if {[dict exists $settings SCAN_CHAINS]} {
+    return [list {} [dict get $settings SCAN_CHAINS]]
+  }
+  return {}
 }
 
 # each chain runs from its scan_out bit back to its scan_in bit through SI pins
 proc check_chains {block settings scan_flops} {
+  set domains [chain_domains $settings]
+  if {$domains eq {}} {
+    fail chains "neither SCAN_DOMAINS nor SCAN_CHAINS is set"
+    return
+  }
   set on_chains 0
-  for {set chain 0} {$chain < [dict get $settings SCAN_CHAINS]} {incr chain} {
-    set out_port [$block findBTerm "[dict get $settings SCAN_OUT_PORT]\[$chain\]"]
-    set in_name "[dict get $settings SCAN_IN_PORT]\[$chain\]"
-    if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
-      fail chains "no net on scan output $chain"
-      continue
-    }
-    set net [buffered_source [$out_port getNet]]
-    set length 0
-    while {1} {
-      if {$net eq "NULL"} {
-        fail chains "chain $chain is broken after $length flip-flops"
-        break
+  set chain 0
+  foreach {domain count} $domains {
+    for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+      set out_port [$block findBTerm "[dict get $settings SCAN_OUT_PORT]\[$chain\]"]
+      set in_name "[dict get $settings SCAN_IN_PORT]\[$chain\]"
+      if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
+        fail chains "no net on scan output $chain"
+        continue
       }
-      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $in_name] >= 0} {
-        break
-      }
-      set flop NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set flop [$iterm getInst]
+      set net [buffered_source [$out_port getNet]]
+      set length 0
+      while {1} {
+        if {$net eq "NULL"} {
+          fail chains "chain $chain is broken after $length flip-flops"
+          break
         }
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $in_name] >= 0} {
+          break
+        }
+        set flop NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set flop [$iterm getInst]
+          }
+        }
+        if {$flop eq "NULL" || $length > $scan_flops} {
+          fail chains "chain $chain does not lead back to $in_name"
+          break
+        }
+        incr length
+        if {$domain ne {}} {
+          set clock [clock_source [$flop findITerm CLK]]
+          if {$clock ne $domain} {
+            fail chains "chain $chain of $domain holds [$flop getName], clocked by [expr {$clock eq {} ? "no port" : $clock}]"
+          }
+        }
+        set net [buffered_source [[$flop findITerm SI] getNet]]
       }
-      if {$flop eq "NULL" || $length > $scan_flops} {
-        fail chains "chain $chain does not lead back to $in_name"
-        break
-      }
-      incr length
-      set net [buffered_source [[$flop findITerm SI] getNet]]
+      puts "scan chain $chain: $length flip-flops[expr {$domain eq {} ? {} : " on $domain"}]"
+      incr on_chains $length
     }
-    puts "scan chain $chain: $length flip-flops"
-    incr on_chains $length
   }
   if {$on_chains != $scan_flops} {
     fail chains "$on_chains of $scan_flops scan flip-flops are on the chains"
   }
+}
+
+# Bank b's chains take the scan ports after the top's own, in order of bank and chain,
+# and reach the bank's pins through buffers only.
+proc check_bank_chains {block target settings} {
+  set in_port [dict get $settings SCAN_IN_PORT]
+  set out_port [dict get $settings SCAN_OUT_PORT]
+  set per_bank [dict get $target bank_chains]
+  set first 0
+  foreach {domain count} [chain_domains $settings] {
+    incr first $count
+  }
+  set indices {}
+  dict for {row spec} [dict get $target bank_rows] {
+    lappend indices {*}[dict get $spec banks]
+  }
+  set indices [lsort -integer $indices]
+
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "$in_port\\\[*" [$bterm getName]]} {
+      incr ports
+    }
+  }
+  if {$ports != $first + $per_bank * [llength $indices]} {
+    fail chains "$ports $in_port ports, expected [expr {$first + $per_bank * [llength $indices]}]"
+  }
+
+  set linked 0
+  foreach index $indices {
+    set inst [$block findInst u_bank$index]
+    if {$inst eq "NULL"} {
+      fail chains "no u_bank$index for chains [expr {$first + $per_bank * $index}] to [expr {$first + $per_bank * $index + $per_bank - 1}]"
+      continue
+    }
+    for {set chain 0} {$chain < $per_bank} {incr chain} {
+      set port_chain [expr {$first + $per_bank * $index + $chain}]
+      set ok 1
+      set top_in [$block findBTerm "$in_port\[$port_chain\]"]
+      set bank_in [$inst findITerm "$in_port\[$chain\]"]
+      if {$top_in eq "NULL" || $bank_in eq "NULL" || [$bank_in getNet] eq "NULL" \
+          || [buffered_source [$bank_in getNet]] ne [$top_in getNet]} {
+        fail chains "u_bank$index $in_port\[$chain\] is not fed from $in_port\[$port_chain\]"
+        set ok 0
+      }
+      set top_out [$block findBTerm "$out_port\[$port_chain\]"]
+      set bank_out [$inst findITerm "$out_port\[$chain\]"]
+      if {$top_out eq "NULL" || $bank_out eq "NULL" || [$top_out getNet] eq "NULL" \
+          || [buffered_source [$top_out getNet]] ne [$bank_out getNet]} {
+        fail chains "$out_port\[$port_chain\] is not driven from u_bank$index $out_port\[$chain\]"
+        set ok 0
+      }
+      incr linked $ok
+    }
+  }
+  puts "bank chains: $linked of [expr {$per_bank * [llength $indices]}] on $in_port\[$first\] and up"
 }
 
 # CHECK_EDIT names a script that spoils the database, for negative tests
@@ -450,9 +886,15 @@ if {[catch {
 
   check_outline $block $target $settings
   check_utilization $block $target
-  check_pins $block $target
-  set macros [check_macros $block $target]
-  check_keepouts $block $target $macros
+  if {[dict exists $target bank_rows]} {
+    check_pin_sides $block $target
+    set banks [check_banks $block $target]
+    check_channels $block $target $banks
+  } else {
+    check_pins $block $target
+    set macros [check_macros $block $target]
+    check_keepouts $block $target $macros
+  }
   check_layers $block $target $settings
   check_scan $block $target $settings
 } message]} {

@@ -34,7 +34,7 @@ export SYNTH_ARGS = -noabc
 
 # floorplan: the L outline, with the southeast notch left to the fabric transmit block
 export DIE_AREA = 0 0 327 0 327 146 545 146 545 325 0 325
-export CORE_AREA = 1.026 0 325.998 0 325.998 147.15 543.996 147.15 543.996 325 1.026 325
+export CORE_AREA = 1.026 0 325.998 0 325.998 147.15 543.996 147.15 543.996 324.81 1.026 324.81
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export UPPER_CHANNEL = 10.0
 export LOWER_CHANNEL = 8.0
@@ -74,16 +74,20 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/report_place_summary.tcl
 
-# clock tree: the banks stay on the builder's macro tree, which balances each bank's clock
-# pin against the insertion delay that its timing view states
-export CTS_DETACH_MASTERS = none
+# clock tree: a root buffer at the middle of the spine, the register tree from it, and a
+# chain of equal stages from it to each bank's clock pin, balanced against the insertion
+# delay in the bank's timing view
+export CTS_DETACH_MASTERS = cqm_bank
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
+export CTS_TAP_STAGES = 4
+export CTS_BALANCE_TOLERANCE_PS = 10
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree_setup.tcl
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/clock_tree_finish.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_root.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
 
 # final report

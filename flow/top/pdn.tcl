@@ -13,10 +13,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
-# the default via array on M8 to M9 breaks the deck's cut spacing
+# the default via arrays break the deck's cut spacing on V6 (M6 to M7) and on V8
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # banks: their M6 supply straps meet the M9 straps above them, so M7 stays free for signals
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells cqm_bank -halo {0 0 0 0}
-add_pdn_connect -grid bank -layers {M6 M9}
+add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch 0.114

@@ -1,9 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the top's own logic is kept to the spine between the bank rows, to the egress
-# channel between bank 2 and the notch, and to the channels between the upper banks,
-# under the north pins
+# the top's own logic is kept to the spine between the bank rows and to the egress
+# channel between bank 2 and the notch
 set lower_edge 0
 set upper_edge [[$block getDieArea] yMax]
 set egress_x0 0
@@ -18,12 +17,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# rows below the spine stay only in the egress channel; the rows cut around the upper
-# banks are left to the tap step
+# Rows below the spine stay only in the egress channel. Rows above it go: a net between
+# two channels of the upper row has no horizontal layer over the bank between them, and
+# the global router finds no way round within the net's bounding box.
 set kept 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$middle > $upper_edge} {
+    odb::dbRow_destroy $row
+    continue
+  }
   if {$middle > $lower_edge} {
     incr kept
     continue

@@ -10,7 +10,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-pin-order top-picture top-early \
-  top-cts top-grt top-route top-final top-route-picture top-bumps
+  top-cts top-grt top-route top-final top-route-picture top-bumps \
+  top-check-floorplan top-check-floorplan-bad
 
 # the netlist alone needs no view of the bank
 top-synth:
@@ -75,3 +76,25 @@ TOP_BUMP_PITCH_UM = 43.2
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$< BUMP_TOML=signoff/cqm_top.bumps.toml BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_STRAP_PITCH_UM=21.6 \
 	  openroad -no_init -exit scripts/bump_sites.tcl -log $(TOP_OUT)/bumps.log
+
+# the chains are stitched in placement, so the rules are judged on the placed top; all
+# but the scan rules can also be run on the floorplan (TOP_CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb)
+TOP_CHECK_ODB ?= $(TOP_OUT)/placed.odb
+TOP_CHECK_WORK := build/check_top
+TOP_CHECK = CHECK_LEVEL=top CHECK_ODB=$(TOP_CHECK_ODB) CHECK_CONFIG=flow/top/config.mk \
+  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+top-check-floorplan: $(TOP_CHECK_ODB)
+	mkdir -p $(TOP_CHECK_WORK)
+	$(TOP_CHECK) -log $(TOP_CHECK_WORK)/check_floorplan.log
+
+# the spoilt top must fail with exit code 1, on each rule that it breaks
+top-check-floorplan-bad: $(TOP_CHECK_ODB)
+	mkdir -p $(TOP_CHECK_WORK)
+	CHECK_EDIT=tests/cases/top_floorplan_bad.tcl $(TOP_CHECK) -log $(TOP_CHECK_WORK)/check_floorplan_bad.log; \
+	  test $$? -eq 1
+	for rule in channels macros pins layers chains; do \
+	  grep -q "^FAIL $$rule:" $(TOP_CHECK_WORK)/check_floorplan_bad.log || { echo "no $$rule failure"; exit 1; }; \
+	done
+
+check-floorplan: top-check-floorplan top-check-floorplan-bad

@@ -44,7 +44,7 @@ It runs the bench and the mutant draw of both levels through `signoff run --only
 | `make bank-synth`, `bank-floorplan`, `bank-place` | the bank's flow stages, in build/cqm_bank |
 | `make top-synth`, `top-floorplan`, `top-place` | the top's flow stages, in build/flow_top and build/cqm_top |
 | `make bank-early`, `top-early` | `signoff run --early` on the placed database or netlist |
-| `make bank-check-floorplan`, `bank-check-placed` | the project's floorplan and placement rules, and their failing cases |
+| `make bank-check-floorplan`, `top-check-floorplan`, `bank-check-placed` | the project's floorplan and placement rules, and their failing cases |
 | `make bank-picture`, `top-picture` | the layout pictures under runs/pictures |
 | `make checks`, `checks-final`, `checks-bad` | the project's own checks (doc/verification.rst) |
 
