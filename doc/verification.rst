@@ -63,6 +63,10 @@ The project's own checks are in ``flow/checks.mk``. Each has a spoilt input unde
    * - ``vt-mix``
      - SLVT share at each level and over the whole design, at most 28%
    * - ``flat-timing``
-     - both levels' final netlists with each bank's parasitics by path, per mode and corner
+     - both levels' final netlists with the flow's extracted parasitics, each bank's read by path, in both modes at the slow and fast corners; the flow extracts one set of parasitics a level, which both corners read
    * - ``ir-sum``
      - the static drop of the bank and the top added per rail, at most 3%
+   * - ``bank-check-floorplan``, ``top-check-floorplan``
+     - outline, utilization (the top's over the L's own core area, printed only, since the specification sets no figure for the top), pin edges, macro places and orientation, channels between banks at most 12 um, routing and supply layers, and the scan chains of each clock domain; the spoilt floorplans are ``tests/cases/bank_floorplan_bad.tcl`` and ``tests/cases/top_floorplan_bad.tcl``
+   * - ``scan-shift-top``
+     - the top's 37 chains, through the banks' own, flushed on the stitched netlists of both levels

@@ -4,9 +4,15 @@ CHECKS_WORK := build/checks
 CHECKS_BANK_ODB ?= build/cqm_bank/results/asap7/cqm_bank/base/3_place.odb
 CHECKS_TOP_ODB ?= build/cqm_top/placed.odb
 
-# sign-off output folders, which hold report.json, layout/final.v and parasitics/CORNER.spef
+# sign-off output folders, which hold report.json
 CHECKS_BANK_SIGNOFF ?= build/signoff/cqm_bank
 CHECKS_TOP_SIGNOFF ?= build/signoff/cqm_top
+
+# routed databases and the flow's extracted parasitics of both levels
+CHECKS_BANK_ROUTED ?= build/cqm_bank/results/asap7/cqm_bank/base/6_final.odb
+CHECKS_BANK_SPEF ?= build/cqm_bank/results/asap7/cqm_bank/base/6_final.spef
+CHECKS_TOP_ROUTED ?= build/cqm_top/final.odb
+CHECKS_TOP_SPEF ?= build/cqm_top/final.spef
 
 .PHONY: checks checks-bad checks-final x-after-reset x-after-reset-bad vt-mix vt-mix-bad ir-sum ir-sum-bad \
   flat-timing flat-timing-estimate flat-timing-bad scan-shift scan-shift-bad scan-shift-top
@@ -76,10 +82,19 @@ define flat_sessions
 	done; done; test $$failed -eq 0
 endef
 
-flat-timing:
+$(CHECKS_WORK)/routed/cqm_bank.v: $(CHECKS_BANK_ROUTED)
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ openroad -no_init -exit scripts/write_netlist.tcl -log $(@:.v=.log)
+
+$(CHECKS_WORK)/routed/cqm_top.v: $(CHECKS_TOP_ROUTED)
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ openroad -no_init -exit scripts/write_netlist.tcl -log $(@:.v=.log)
+
+# the flow extracts one set of parasitics a level, which both corners read
+flat-timing: $(CHECKS_WORK)/routed/cqm_top.v $(CHECKS_WORK)/routed/cqm_bank.v
 	$(call flat_sessions,$(CHECKS_WORK)/flat_timing,func shift,\
-	  FLAT_TOP_NETLIST=$(CHECKS_TOP_SIGNOFF)/layout/final.v FLAT_BANK_NETLIST=$(CHECKS_BANK_SIGNOFF)/layout/final.v \
-	  FLAT_TOP_SPEF=$(CHECKS_TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_BANK_SPEF=$(CHECKS_BANK_SIGNOFF)/parasitics/$$corner.spef)
+	  FLAT_TOP_NETLIST=$(CHECKS_WORK)/routed/cqm_top.v FLAT_BANK_NETLIST=$(CHECKS_WORK)/routed/cqm_bank.v \
+	  FLAT_TOP_SPEF=$(CHECKS_TOP_SPEF) FLAT_BANK_SPEF=$(CHECKS_BANK_SPEF))
 
 # placed netlists without parasitics or a clock tree: an estimate, and marked so
 flat-timing-estimate: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_bank.v
@@ -108,6 +123,7 @@ scan-shift-bad:
 	  >$(CHECKS_WORK)/scan_shift_bad.log; status=$$?; cat $(CHECKS_WORK)/scan_shift_bad.log; test $$status -eq 1
 	grep -q "^FAIL scan_shift: the chains hold " $(CHECKS_WORK)/scan_shift_bad.log
 
-# the top's 37 chains, through the banks' own, once the top is stitched
+# the top's 37 chains, through the banks' own, once the top is stitched; its own four
+# clk chains hold about 1,880 flip-flops each, three times a bank chain
 scan-shift-top: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_bank.v
-	scripts/scan_shift cqm_top 37 $^ --work $(CHECKS_WORK)/scan_shift/cqm_top
+	scripts/scan_shift cqm_top 37 $^ --longest 2000 --work $(CHECKS_WORK)/scan_shift/cqm_top

@@ -43,7 +43,7 @@ Every congested cell of ``congestion.rpt`` lies in one gcell row, y = 217.17 to 
 Run 2: the planned trunk
 ------------------------
 
-Run 2 builds the clock of the plan. ``flow/top/clock_root.tcl`` takes the banks' clock pins off the net (``CTS_DETACH_MASTERS = cqm_bank``) and puts a BUFx24 root buffer at the middle of the spine, under the clk pin, which drives every other clk sink. The tree builder then grows the register tree from the root buffer's net. ``flow/top/clock_trunk.tcl`` gives each bank pin a chain of four BUFx12 stages from the root buffer and balances it against the bank's clock tree path (142.4 to 186.6 ps in ``cqm_bank_slow.lib`` of bank run 8). The placement, from the same netlist against the views of bank run 8, read +10.6 ps setup at SS and +0.1 ps hold at FF.
+Run 2 (from the working tree after commit a211612, whose clock scripts f3a41aa then committed) builds the clock of the plan. ``flow/top/clock_root.tcl`` takes the banks' clock pins off the net (``CTS_DETACH_MASTERS = cqm_bank``) and puts a BUFx24 root buffer at the middle of the spine, under the clk pin, which drives every other clk sink. The tree builder then grows the register tree from the root buffer's net. ``flow/top/clock_trunk.tcl`` gives each bank pin a chain of four BUFx12 stages from the root buffer and balances it against the bank's clock tree path (142.4 to 186.6 ps in ``cqm_bank_slow.lib`` of bank run 8). The placement, from the same netlist against the views of bank run 8, read +10.6 ps setup at SS and +0.1 ps hold at FF.
 
 ::
 
@@ -73,7 +73,106 @@ Run 3 stitched flip-flops above the spine one channel at a time, each from north
 
 The cause is the cells in the upper channels, not the chains. The channel stitch was taken out again, and run 4 removes the rows above the spine, so that only the spine and the egress channel hold the top's cells. The north pins keep their places above the channels, and their wires run down the channels to buffers in the spine.
 
+Run 4: the spine alone
+----------------------
+
+Run 4 (commit f3a41aa, finished with the fixes to the finishing step that the next commit holds) keeps the top's cells to the spine and the egress channel. The taps fall from 6,939 to 2,635 with the rows above the spine. Detailed placement read +9.9 ps setup at SS and +0.4 ps hold at FF (ideal clock), with 29,727 cells and 4,865 um2 of cell area.
+
+After the tree and repair (``4_clock_tree.rpt``, placement parasitics)::
+
+    slow setup worst slack 25.3 ps, total negative slack 0.0 ps
+    fast hold worst slack 9.6 ps, total negative slack 0.0 ps
+    registers clock latency at slow, 7601 pins: min 284.3, mean 507.4, max 543.7, spread 259.4 ps
+    macros clock latency at slow, 8 pins: min 335.5, mean 346.4, max 362.0, spread 26.5 ps
+    gates clock latency at slow, 256 pins: min 398.4, mean 430.4, max 462.1, spread 63.6 ps
+    cells 34953 (flip-flops 7601, clock gates 256, clock buffers 1240, hold buffers 3430), 5449 um2
+
+The register minimum of 284 ps is the reg_clk tree, which now reaches the register port's flip-flops in the spine. The bank pins took 0 to 3 delay buffers each and land between 335.4 and 361.4 ps against a target of 345.0 ps, so every bank's flip-flops are clocked within about 16 ps of the top's mean.
+
+Global routing ended with no overflow, and its repair found no setup violation and added 335 hold buffers::
+
+    M4              779357        215738           27.68%             0 /  0 /  0
+    Total          4418439        656038           14.85%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 443150 um
+    worst slack max 25.54
+
+Detailed routing was started from there at 8 threads. Its violations after each pass::
+
+    iteration 0: 16,732 (20 minutes)
+    iteration 1: 3,042
+    iteration 2: 2,315 (14 minutes)
+
+After iteration 2, 978 of them were end-of-line keep-outs on M2. Iteration 3 left 142, and the router ended its 64 iterations after 86 minutes with 6 (``5_route_drc.rpt``), all shorts on M6 between a top net to a bank pin and the bank's abstract, 4.2 to 4.6 um inside banks 4, 5 and 6::
+
+    violation type: Short
+        srcs: net:g_bank\[4\].command_2\[1\] inst:u_bank4
+        bbox = (175.0930, 184.5120) - (175.5310, 184.5440) on Layer M6
+
+At iteration 15 the 22 left were shorts at the same place against the bank's VSS and VDD straps on M6, which run 3.6 to 4.2 um inside the pin edge (bank y = 141.04 to 141.71 um). The pins are on M5, 0.384 um deep, and the abstract covers M1 to M6 over the whole bank, so the router reaches some of them from M6 through the obstruction. Keeping the bank's M6 straps clear of the pin edge and leaving the pin strip out of the abstract's obstructions is the fix; it changes the bank, and was not made in this pass.
+
+Finishing first stopped on two stock steps of the flow: the final report deletes every obstruction before writing the DEF and stops on the notch's, which the polygon floorplan owns (``ODB-1111``; ``flow/top/final_rc.tcl`` now keeps those), and the flow's own drop analysis stopped on a VSS rail that no strap reaches (``PSM-0069``, the grid failure below; the top leaves that analysis to the sign-off, which feeds it from the bumps). The merge then needed the bank's GDS (``ADDITIONAL_GDS``). The final report, with the extracted parasitics read for each corner (``6_final_summary.rpt``)::
+
+    slow setup worst slack 29.6 ps, total negative slack 0.0 ps
+    fast hold worst slack -10.4 ps, total negative slack -188.0 ps
+    registers clock latency at slow, 7601 pins: min 226.8, mean 585.3, max 630.5, spread 403.6 ps
+    macros clock latency at slow, 8 pins: min 402.3, mean 415.4, max 430.7, spread 28.3 ps
+    gates clock latency at slow, 256 pins: min 491.8, mean 524.1, max 556.5, spread 64.6 ps
+    cells 35298 (flip-flops 7601, clock gates 256, clock buffers 1240, hold buffers 3756), 5475 um2
+
+With the routed wires the register tree is 585 ps at SS, and the bank pins stay 170 ps ahead of it, against the 164.5 ps of the bank's view. The worst hold path runs from a lane FIFO's occupancy flip-flop to the scan input of the next flip-flop on its chain, a stored bit of another lane FIFO behind its clock gate, which is clocked 63 ps later at FF.
+
+Sign-off of run 4
+-----------------
+
+``signoff run signoff/cqm_top.toml --only`` every check but drc (15 minutes at 8 threads) printed::
+
+    SIGNOFF FAIL cqm_top (not signed off): 19 passed; failed: structure, crossings, grid, routing, ir, lvs, slack, electrical, constrained, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What failed
+     - Cause
+   * - grid, lvs (opens), ir (VSS)
+     - VSS in two pieces: 10 pins cut off at the foot of the egress channel
+     - the bottom rail of the egress channel, x = 320.8 to 326.0 um, meets no M5 strap (the straps stand at a 10.8 um pitch and the channel is 8.3 um wide); an end cap and seven fillers stand on it
+   * - ir (VDD)
+     - 3.46% (24.2 mV) at ``u_bank7``, limit 2%
+     - the east end of the north arm, fed from the 89 VDD bump sites
+   * - routing, lvs (shorts)
+     - 6 shorts on M6, one traced as a short into ``u_bank4``
+     - top wires to bank pins through the abstract's obstruction (above)
+   * - slack
+     - hold -10.4 ps at FF in both modes, 54 of 16,358 endpoints; -4.9 ps at TT
+     - scan links into flip-flops behind the lane FIFOs' clock gates; setup passed
+   * - electrical
+     - slew 446 ps at SS on the clk wire from the pin to the first buffer (limit 320 ps), and 377 ps on a second wire
+     - the pin's stated driver, BUFx2, drives about 145 um of wire across bank 5, where no cell can stand
+   * - constrained
+     - 24 endpoints untimed: bits 28 to 30 of each bank's read-data register at the top
+     - bits 27 to 29 of the bank's ``cfg_rdata`` are tied low in the bank, and its view has no arc for them
+   * - crossings
+     - the same 24 bits, as crossings with no entry
+     - as above; a ``static`` entry with its reason was added to ``signoff/cqm_top.toml`` after the run, and not run again
+   * - structure
+     - ``reg_wdata[31:27]`` unread
+     - no table entry has more than 27 data bits; an ``[[allow]]`` with its reason was added after the run, and not run again
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+     - the top's figures are recorded once it passes
+
+The bench, coverage, mutants (survivors 20, 22 and 93 of this draw, in ``cqm_coalesce`` and ``cqm_lookup``), gatesim, equivalence, the RTL comparison, clocks, SDC, exceptions, power (each bank counted at its own 36.39 mW), corners, parasitics, macros, placement, levels and goals passed. The drc check was started on its own (``--only drc``) and had no verdict when this record was written.
+
+The project's own checks on run 4 and bank route run 8:
+
+- ``make vt-mix`` on the routed databases: bank 25.8% SLVT, the top's own cells 23.0%, the whole design 25.4%, PASS.
+- ``make scan-shift-top`` on the routed netlists: the four clk chains of 1,879, 1,879, 1,879 and 1,877 flip-flops, the reg_clk chain of 79 and the 32 bank chains of 527 shift, PASS. Its first run had stopped at twice the mean chain length and called the four long chains broken; the script now takes the longest chain (``--longest 2000``).
+- ``make flat-timing`` with the flow's parasitics of both levels (one set a level, read by both corners): func and shift at SS pass (setup +9.3 ps, hold +7.8 ps in func); func at FF misses hold by 10.4 ps on the path above. The check first counted 1,939 drivers without parasitics, all of them outputs with no load (the tree builder's dummy loads, 178 in each bank, and unread ports); it now counts drivers of loaded nets only. That changed rule was not run again on a spoilt input.
+- ``make top-check-floorplan`` and its spoilt case on the placed database: PASS, and each rule failed on the spoilt copy. Utilization over the L's core is 84.3% (144,284 um2, banks included).
+- ``make ir-sum`` cannot run while the top's VSS drop is not computed.
+
 Not done
 --------
 
-Detailed route, fill, extraction and GDS of the top; the top's sign-off run; flat timing with extracted parasitics; the IR sum of both levels; the shift simulation of the top's 37 chains; the clock trunk of the plan.
+The fixes above, in one next run: a strap pair in the egress channel, a hold ECO on the routed database as a scripted stage, the bank's M6 straps and abstract clear of the pin strip (a bank rebuild), the clk wire's slew, the tied-low read-data bits, more supply at the east end of the north arm, and a full sign-off run with drc.

@@ -149,5 +149,38 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 
      - 5,642
      - cqm_top_route.rst
+   * - cqm_top
+     - 2, root buffer and balanced bank taps
+     - a211612, working tree
+     - global route (stopped, GRT-0232)
+     - +25.5
+     - 0
+     - +9.8
+     - 176
+     - 
+     - 5,477
+     - cqm_top_route.rst
+   * - cqm_top
+     - 3, chains walked by channel, via cut pitch
+     - a211612, working tree
+     - global route (stopped)
+     - +26.5
+     - 0
+     - +9.6
+     - 198
+     - 
+     - 5,476
+     - cqm_top_route.rst
+   * - cqm_top
+     - 4, cells in the spine only; sign-off FAIL
+     - f3a41aa
+     - GDS, sign-off without drc
+     - +29.6
+     - 0
+     - -10.4
+     - 0
+     - 6
+     - 5,475
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

@@ -119,17 +119,33 @@ if {!$estimate} {
   foreach bank $banks {
     read_spef -path $bank $bank_spef
   }
-  set annotation [captured report_parasitic_annotation]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    cannot_run "report_parasitic_annotation gave no counts: $annotation"
+  # a driver with no load (a tree builder's dummy load, an unread input port) has no
+  # wire to extract, so only drivers of loaded nets are counted
+  set listing [captured {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers} $listing]} {
+    cannot_run "report_parasitic_annotation gave no counts: $listing"
   }
-  puts "unannotated drivers: $unannotated, partially unannotated: $partial (at most $max_unannotated together)"
-  if {$unannotated + $partial > $max_unannotated} {
-    puts "FAIL flat_timing: [expr {$unannotated + $partial}] drivers lack parasitics, listed in $work/unannotated.txt"
+  set missing {}
+  foreach line [split $listing \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      cannot_run "unannotated driver $name is neither a pin nor a port"
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} continue
+    lappend missing $name
+  }
+  puts "unannotated drivers of loaded nets: [llength $missing] (at most $max_unannotated)"
+  if {[llength $missing] > $max_unannotated} {
+    puts "FAIL flat_timing: [llength $missing] drivers lack parasitics, listed in $work/unannotated.txt"
     set annotation_failed 1
     set stream [open $work/unannotated.txt w]
-    puts $stream [captured {report_parasitic_annotation -report_unannotated}]
+    puts $stream [join $missing \n]
     close $stream
   }
   set ::clock_tree_built 1

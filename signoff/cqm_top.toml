@@ -98,3 +98,13 @@ reason = "core reset, asserted asynchronously at the pin, into its reset synchro
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "register-port reset, asserted asynchronously at the pin, into its reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest table entry that a write carries is the port entry of 27 data bits; the upper bits of the 32-bit write data are ignored, as the interface states"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.cfg_rdata[27]", "u_bank*.cfg_rdata[28]", "u_bank*.cfg_rdata[29]"]
+reason = "bits 27 to 29 of a bank's read data carry no field of either table and are tied low inside the bank, so its timing view gives them no arc"

@@ -19,6 +19,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # bank views
 BANK_VIEWS ?= $(PROJECT_ROOT)/build/cqm_bank/results/asap7/cqm_bank/base
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/cqm_bank.lef
+export ADDITIONAL_GDS = $(BANK_VIEWS)/cqm_bank.gds
 
 # corners: synthesis maps at the slow one, the back end repairs at both
 export CORNER = WC
@@ -90,6 +91,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_root.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
 
-# final report
+# final report: the static drop is analysed by the sign-off from the bump sites, so the
+# flow's own analysis, fed from every top strap, is left out
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_summary.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
