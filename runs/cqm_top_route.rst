@@ -168,7 +168,7 @@ The project's own checks on run 4 and bank route run 8:
 
 - ``make vt-mix`` on the routed databases: bank 25.8% SLVT, the top's own cells 23.0%, the whole design 25.4%, PASS.
 - ``make scan-shift-top`` on the routed netlists: the four clk chains of 1,879, 1,879, 1,879 and 1,877 flip-flops, the reg_clk chain of 79 and the 32 bank chains of 527 shift, PASS. Its first run had stopped at twice the mean chain length and called the four long chains broken; the script now takes the longest chain (``--longest 2000``).
-- ``make flat-timing`` with the flow's parasitics of both levels (one set a level, read by both corners): func and shift at SS pass (setup +9.3 ps, hold +7.8 ps in func); func at FF misses hold by 10.4 ps on the path above. The check first counted 1,939 drivers without parasitics, all of them outputs with no load (the tree builder's dummy loads, 178 in each bank, and unread ports); it now counts drivers of loaded nets only. That changed rule was not run again on a spoilt input.
+- ``make flat-timing`` with the flow's parasitics of both levels (one set a level, read by both corners): func and shift at SS pass (setup +9.3 ps and hold +7.8 ps in func); both modes at FF miss hold by 10.4 ps on the path above. The check first counted 1,939 drivers without parasitics, all of them outputs with no load (the tree builder's dummy loads, 178 in each bank, and unread ports); it now counts drivers of loaded nets only. That changed rule was not run again on a spoilt input.
 - ``make top-check-floorplan`` and its spoilt case on the placed database: PASS, and each rule failed on the spoilt copy. Utilization over the L's core is 84.3% (144,284 um2, banks included).
 - ``make ir-sum`` cannot run while the top's VSS drop is not computed.
 
