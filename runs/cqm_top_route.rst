@@ -162,7 +162,13 @@ Sign-off of run 4
      - no row for the top in ``runs/signoff.csv``
      - the top's figures are recorded once it passes
 
-The bench, coverage, mutants (survivors 20, 22 and 93 of this draw, in ``cqm_coalesce`` and ``cqm_lookup``), gatesim, equivalence, the RTL comparison, clocks, SDC, exceptions, power (each bank counted at its own 36.39 mW), corners, parasitics, macros, placement, levels and goals passed. The drc check was started on its own (``--only drc``) and had no verdict when this record was written.
+The bench, coverage, mutants (survivors 20, 22 and 93 of this draw, in ``cqm_coalesce`` and ``cqm_lookup``), gatesim, equivalence, the RTL comparison, clocks, SDC, exceptions, power (each bank counted at its own 36.39 mW), corners, parasitics, macros, placement, levels and goals passed. The drc check, run on its own (``--only drc``, 67 minutes at 3 threads, 363 of the die's 1,815 windows), failed three rules that stock blocks do not break::
+
+    fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (175.43, 184.51) in cqm_top, (175.09, 184.52) in cqm_top
+    fail rule/M6.W.2: 212 of 'Max. vertical width of M6 : 640nm' at (88.93, 153.20) in cqm_top, ...
+    fail rule/M7.W.2: 290 of 'Max. horizontal width of M7 : 640nm' at (116.23, 183.24) in cqm_top, ...
+
+The M6 and M7 markers are the landing pads of the stacked supply vias, which take the whole crossing of a 0.12 um M5 strap with a 1.6 um M8 strap, or of a bank's M6 strap with a 1.6 um M9 strap. The via arrays need a row and column limit in ``flow/top/pdn.tcl``. The two bends are at the short into ``u_bank4``. 96,864 markers in 20 rules that stock blocks also break are not judged by the command.
 
 The project's own checks on run 4 and bank route run 8:
 
@@ -175,4 +181,4 @@ The project's own checks on run 4 and bank route run 8:
 Not done
 --------
 
-The fixes above, in one next run: a strap pair in the egress channel, a hold ECO on the routed database as a scripted stage, the bank's M6 straps and abstract clear of the pin strip (a bank rebuild), the clk wire's slew, the tied-low read-data bits, more supply at the east end of the north arm, and a full sign-off run with drc.
+The fixes above, in one next run: a strap pair in the egress channel, a hold ECO on the routed database as a scripted stage, the bank's M6 straps and abstract clear of the pin strip (a bank rebuild), the clk wire's slew, the tied-low read-data bits, stacked supply vias with pads within 640 nm, more supply at the east end of the north arm, and a full sign-off run with drc.

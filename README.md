@@ -76,7 +76,7 @@ Done: the specification, interface and design review (doc/), the RTL of both lev
 Open, and not signed off:
 
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
-- `cqm_top` (top run 4, runs/cqm_top_route.rst) fails its sign-off run on the items in signoff/pending: a VSS rail in the egress channel that no strap reaches, 3.46% VDD drop at bank 7 against 2%, six M6 shorts between top wires and the banks' abstracts at the bank pins, hold at FF (-10.4 ps on scan links behind the lane FIFOs' clock gates), the clk pin wire's slew across bank 5, and 24 untimed endpoints fed by read-data bits that the bank ties low. The top's drc had no verdict in this pass.
+- `cqm_top` (top run 4, runs/cqm_top_route.rst) fails its sign-off run on the items in signoff/pending: a VSS rail in the egress channel that no strap reaches, 3.46% VDD drop at bank 7 against 2%, six M6 shorts between top wires and the banks' abstracts at the bank pins, hold at FF (-10.4 ps on scan links behind the lane FIFOs' clock gates), the clk pin wire's slew across bank 5, and 24 untimed endpoints fed by read-data bits that the bank ties low. The top's drc fails on 502 landing pads of stacked supply vias wider than M6 and M7 allow, and on two bends at one of the shorts.
 - The project's own checks on the routed levels: Vt mix passes (25.4% SLVT overall), the shift simulation of all 37 chains passes, flat timing with the flow's parasitics passes at SS in both modes and misses hold at FF by the same 10.4 ps, and the IR sum cannot run until the top's VSS is in one piece.
 - The top's own cell count (35,298 routed, 3,756 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
