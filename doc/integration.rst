@@ -65,7 +65,9 @@ Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um
      - x from 318.744 to 327, y from 0 to 145.26
      - egress registers of banks 0 to 2, beside their pins
 
-Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only: straps of 1.6 um on a 10.8 um pitch on M8 and a 21.6 um pitch on M9, which reach the banks' M6 supply straps through stacked vias.
+Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only, in straps of 1.6 um on a 10.8 um pitch for each rail. The M9 straps reach the banks' M6 supply straps through stacked vias of three by three cuts, so that no point of a bank strap is more than 5.4 um from a via stack of its rail. The stacked vias from the M5 straps to M8 have four rows of cuts. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
+
+Nets to the north pins have a rule of twice the width and spacing on M4 to M7, which halves their resistance and most of their coupling over the 145 um to the spine. Along the pin edge of each bank, M6 is closed in a strip 1.08 um deep, so that spine buses keep off the tracks where nets into bank pins turn. The ``clk`` pin's net is guided on M7 straight down over bank 5 (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5.
 
 Clock tree
 ----------

@@ -15,12 +15,13 @@ CHECKS_TOP_ROUTED ?= build/cqm_top/final.odb
 CHECKS_TOP_SPEF ?= build/cqm_top/final.spef
 
 .PHONY: checks checks-bad checks-final x-after-reset x-after-reset-bad vt-mix vt-mix-bad ir-sum ir-sum-bad \
-  flat-timing flat-timing-estimate flat-timing-bad scan-shift scan-shift-bad scan-shift-top
+  flat-timing flat-timing-estimate flat-timing-bad flat-timing-unannotated-bad scan-shift scan-shift-bad \
+  scan-shift-top
 
 # what runs on placed databases, and what needs a sign-off run of both levels
 checks: x-after-reset vt-mix scan-shift flat-timing-estimate
 checks-bad: x-after-reset-bad vt-mix-bad ir-sum-bad flat-timing-bad scan-shift-bad
-checks-final: ir-sum flat-timing
+checks-final: ir-sum flat-timing flat-timing-unannotated-bad
 
 # netlists of the databases, without taps and fill
 $(CHECKS_WORK)/netlists/cqm_bank.v: $(CHECKS_BANK_ODB)
@@ -109,6 +110,20 @@ flat-timing-bad: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_b
 	  $(FLAT_STA) >$(CHECKS_WORK)/flat_timing_bad.log 2>&1; status=$$?; \
 	  grep -E "^(flat_timing|worst|FAIL|PASS)" $(CHECKS_WORK)/flat_timing_bad.log; test $$status -eq 1
 	grep -q "^FAIL flat_timing: setup slack" $(CHECKS_WORK)/flat_timing_bad.log
+
+# the spoilt top parasitics lack every twentieth net, so the annotation count must fail
+FLAT_UNANNOTATED_WORK := $(CHECKS_WORK)/flat_timing_unannotated_bad
+
+flat-timing-unannotated-bad: $(CHECKS_WORK)/routed/cqm_top.v $(CHECKS_WORK)/routed/cqm_bank.v
+	mkdir -p $(FLAT_UNANNOTATED_WORK)
+	awk '/^\*D_NET/ { count++; drop = (count % 20 == 0) } !drop { print } /^\*END/ { drop = 0 }' \
+	  $(CHECKS_TOP_SPEF) >$(FLAT_UNANNOTATED_WORK)/cqm_top.spef
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_WORK=$(FLAT_UNANNOTATED_WORK) \
+	  FLAT_TOP_NETLIST=$(CHECKS_WORK)/routed/cqm_top.v FLAT_BANK_NETLIST=$(CHECKS_WORK)/routed/cqm_bank.v \
+	  FLAT_TOP_SPEF=$(FLAT_UNANNOTATED_WORK)/cqm_top.spef FLAT_BANK_SPEF=$(CHECKS_BANK_SPEF) \
+	  $(FLAT_STA) >$(FLAT_UNANNOTATED_WORK).log 2>&1; status=$$?; \
+	  grep -E "^(flat_timing|unannotated|FAIL|PASS)" $(FLAT_UNANNOTATED_WORK).log; test $$status -eq 1
+	grep -q "^FAIL flat_timing: [0-9]* drivers lack parasitics" $(FLAT_UNANNOTATED_WORK).log
 
 # a pattern flushed through every scan chain with scan_en high; the spoilt netlist
 # has one scan input moved so that its chain skips a flip-flop

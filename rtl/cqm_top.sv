@@ -104,8 +104,8 @@ module cqm_top (
     logic [32:0] message_s14;
     logic [55:0] command_1;
     logic [55:0] command_2;
-    logic [32:0] response_1;
-    logic [32:0] response_2;
+    logic [29:0] response_1;
+    logic [29:0] response_2;
 
     // s3
     cqm_concentrator u_concentrator (
@@ -217,19 +217,20 @@ module cqm_top (
     assign bank_cfg_wdata[27*b +: 27] = command_2[41:15];
     assign bank_cfg_flip[14*b +: 14]  = command_2[55:42];
 
-    // register responses back
+    // Register responses back. Read-data bits 27 to 29 carry no field of either table and
+    // read as 0, so they are not carried; the bank's timing view gives them no arc.
     cqm_pipe #(
-      .WIDTH       (33),
+      .WIDTH       (30),
       .RESET_WIDTH (1)
     ) u_response_1 (
       .clk   (clk),
       .rst_n (core_rst_n),
-      .d     ({bank_cfg_rdata[32*b +: 32], bank_cfg_done[b]}),
+      .d     ({bank_cfg_rdata[32*b+30 +: 2], bank_cfg_rdata[32*b +: 27], bank_cfg_done[b]}),
       .q     (response_1)
     );
 
     cqm_pipe #(
-      .WIDTH       (33),
+      .WIDTH       (30),
       .RESET_WIDTH (1)
     ) u_response_2 (
       .clk   (clk),
@@ -239,7 +240,7 @@ module cqm_top (
     );
 
     assign cfg_done[b]           = response_2[0];
-    assign cfg_rdata[32*b +: 32] = response_2[32:1];
+    assign cfg_rdata[32*b +: 32] = {response_2[29:28], 3'd0, response_2[27:1]};
   end
 
   assign msg_valid = egress_valid & {8{open}};

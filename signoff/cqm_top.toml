@@ -103,8 +103,3 @@ reason = "register-port reset, asserted asynchronously at the pin, into its rese
 what = "unread_input"
 names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest table entry that a write carries is the port entry of 27 data bits; the upper bits of the 32-bit write data are ignored, as the interface states"
-
-[[crossing]]
-scheme = "static"
-from = ["u_bank*.cfg_rdata[27]", "u_bank*.cfg_rdata[28]", "u_bank*.cfg_rdata[29]"]
-reason = "bits 27 to 29 of a bank's read data carry no field of either table and are tied low inside the bank, so its timing view gives them no arc"

@@ -89,7 +89,8 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_root.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/scan_sizes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_pin_guide.tcl
 
 # final report: the static drop is analysed by the sign-off from the bump sites, so the
 # flow's own analysis, fed from every top strap, is left out

@@ -32,7 +32,9 @@ foreach row [$block getRows] {
     incr kept
     continue
   }
-  if {$middle < $lower_edge && [$box xMax] > $egress_x0} {
+  # the lowest row goes too: its outer rail lies on the die edge, where the grid gets no
+  # via (PDN-0195)
+  if {$middle < $lower_edge && [$box xMax] > $egress_x0 && [$box yMin] > [[$block getDieArea] yMin]} {
     set site [$row getSite]
     set step [$row getSpacing]
     set skip [expr {int(ceil(double($egress_x0 - [$box xMin]) / $step))}]
