@@ -66,7 +66,8 @@
       "+test=reset_reg",
       "+test=reset_phase",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=input_drain"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,17 +33,18 @@ Runs
      - each reset alone at random phases of both clocks in mid-traffic, with ``crd_ready``, ``msg_valid`` and ``reg_ack`` watched at the next edge.
    * - ``test=random``, seeds 1 and 2
      - random credits with counts 0 to 3, random lane valids and occasional register traffic.
+   * - ``test=input_drain``
+     - every bank in turn takes bursts of 80 to 87 credits and one of 150 over 64 flows, so that every credit allocates an entry of its own, the coalescing buffer fills and the input buffer backs up. Once the lanes are empty the input buffer drains four credits a take with nothing arriving, so its takes find every held count of the burst length's residue mod 4, down to 1, 2, 3 or 4 credits. Every credit must come out as a message of its own count, and the whole burst within its length plus 28 cycles. The run catches a mutant on the held count of two in bank 4's input buffer, which every other run missed in the top's mutant draw.
 
-The eleven runs take 18 s together on this machine. The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
+The twelve runs take 21 s together on this machine. The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
 
 Mutants
 -------
 
-The sign-off command's mutant draw passes at both levels: at the top 28 of 30 over all modules and 18 of 20 in control logic, at the bank 28 of 30 and 19 of 20 (``signoff run --only mutants``, bench of commit 21795b1). The weaknesses that remain:
+The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the top it catches 28 of 30 over all modules and 19 of 20 in control logic, with the bench that includes ``test=input_drain``. At the bank it catches 28 of 30 and 19 of 20, with the bench of commit 21795b1, which did not yet have that run. The weaknesses that remain:
 
 - A mutant on the merge logic of the coalescing buffer (the valid test of an allocated place, and the close of an entry that reaches 15) gives the specified messages in every test that was tried. It is believed to be unobservable, but that is not proven.
 - A mutant on the load condition of a bank's command-data register changes nothing unless the command data change in the cycle after a command. The register port's handshake keeps them stable, so no stimulus at the ports was found that shows it.
-- A mutant on one level of the input buffer's held count was caught in some runs with other seeds and not in others.
 - Two mutants, the coalescing buffer's tail meeting its head and one allocation place, were caught by random traffic in the sign-off draw and missed with other seeds, so a later draw can lose them.
 
 Own checks

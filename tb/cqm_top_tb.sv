@@ -2187,6 +2187,77 @@ module cqm_top_tb;
     finish_test();
   endtask
 
+  // test: input_drain
+
+  // a burst backs up from a full coalescing buffer into the input buffer, which then drains
+  // with nothing arriving, down to a last take of total mod 4 credits. A flow comes back
+  // only after 63 others, more than the deepest coalescing buffer holds, so every credit
+  // is a message of its own.
+  task automatic drain_burst(flow_id_t pool [$], int total);
+    int          counts [flow_id_t][$];
+    int unsigned start;
+    int          limit;
+    int          count;
+    string       error;
+
+    message_units.delete();
+    record_messages = 1'b1;
+    start = cycle;
+    for (int i = 0; i < total; i++) begin
+      count = $urandom_range(3, 1);
+      counts[pool[i % pool.size()]].push_back(count);
+      push(i % 8, pool[i % pool.size()], count);
+    end
+
+    // one issue a cycle bounds the whole burst
+    limit = total + 2 * LATENCY;
+    while (lanes_busy() > 0 || ledger.outstanding() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("burst of %0d credits into bank %0d: %0d credits not delivered after %0d cycles",
+                       total, pool[0][2:0], ledger.outstanding(), limit));
+        return;
+      end
+    end
+    wait_cycles(2 * LATENCY);
+    record_messages = 1'b0;
+    error = ledger.final_check();
+    if (error != "")
+      fail(error);
+    foreach (counts[flow]) begin
+      if (!message_units.exists(flow))
+        message_units[flow] = {};
+      if (message_units[flow] != counts[flow])
+        fail($sformatf("burst of %0d credits: flow %h sent %p credits, messages of %p",
+                       total, flow, counts[flow], message_units[flow]));
+    end
+  endtask
+
+  task automatic test_input_drain();
+    port_id_t port;
+    flow_id_t pool [$];
+
+    add_port(10'h0e1);
+    setup_decoy(10'h0e1);
+    for (int b = 0; b < 8; b++) begin
+      port = 10'h300 + b;
+      add_port(port);
+      pool.delete();
+      for (int i = 0; i < 64; i++) begin
+        pool.push_back(flow_of(b, i % 4, 130 + i / 8, (i / 4) % 2));
+        add_flow(pool[i], port);
+      end
+
+      // each residue mod 4 twice, then a burst that fills the input buffer
+      for (int extra = 0; extra < 8; extra++) begin
+        pool.shuffle();
+        drain_burst(pool, 80 + extra);
+      end
+      drain_burst(pool, 150);
+    end
+    finish_test();
+  endtask
+
   // run
 
   initial begin
@@ -2202,6 +2273,7 @@ module cqm_top_tb;
       "reset_reg":    test_reset_reg();
       "reset_phase":  test_reset_phase();
       "random":       test_random();
+      "input_drain":  test_input_drain();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   end
