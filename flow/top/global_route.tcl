@@ -28,11 +28,12 @@ foreach edge $pin_edges {
 }
 
 # North pins reach the spine on about 145 um of wire, down a channel or over a bank, which
-# the port's driver could not take to the slew limit at minimum width and spacing (377 and
-# 446 ps at SS in top run 4). Twice the width and spacing from M4 up halve the resistance
-# and most of the coupling. The global router drops the rule on a net where a channel runs
-# short of tracks (GRT-0273).
-create_ndr -name north_pins -width {M4 *2 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+# the port's driver could not take to the slew limit at minimum spacing (377 and 446 ps at
+# SS in top run 4). Twice the spacing from M4 up removes most of the coupling. A wider wire
+# would also cut the resistance, but its vias break the layers' rectangle-only rule
+# (LEF58_RECTONLY), which the router could not repair (1,455 markers after six passes).
+# The global router drops the rule on a net where a channel runs short of tracks (GRT-0273).
+create_ndr -name north_pins -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set rule [$block findNonDefaultRule north_pins]
 set north_nets 0
 foreach port [$block getBTerms] {
