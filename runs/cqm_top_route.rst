@@ -178,7 +178,109 @@ The project's own checks on run 4 and bank route run 8:
 - ``make top-check-floorplan`` and its spoilt case on the placed database: PASS, and each rule failed on the spoilt copy. Utilization over the L's core is 84.3% (144,284 um2, banks included).
 - ``make ir-sum`` cannot run while the top's VSS drop is not computed.
 
+Run 5: the misses of run 4
+--------------------------
+
+Run 5 (commit 3cdadf0 and the change of the north pins' rule after it) takes each miss of run 4 back to its cause, from the run's reports and database, and changes the top's floorplan, grid and routing set-up once for all of them. The bank is unchanged (route run 8).
+
+- The 6 M6 shorts were not reached through the bank's straps. Each of the six nets leaves the spine on M5 one track beside its pin, climbs to M7, runs 4.6 um into the bank, jogs one track on M6 through the abstract and comes back down (``g_bank[4].credit_s5[4]`` from x = 117.852 to 117.468 um at y = 184.208 um). The jog could not be made below the bank, because long spine buses filled every M6 track from y = 178.9 to 179.4 um along the pin edge (``net5611``, ``net5613``, ``net5615``, 220 um each). ``flow/top/global_route.tcl`` now closes M6 in a strip 1.08 um deep along each bank's pin edge, which keeps the buses off and leaves M4 for the jogs. A region adjustment of the global router was tried first and dropped, because it raised the M4 and M6 capacity of the whole die from 0.78 million to 35 million in the router's report.
+- The slew misses were at the end of the north pins' wires. ``reg_addr[2]`` runs 143 um of minimum-width M7 down the channel between banks 3 and 4 (1,792 ohm, 38.5 fF, of which 16.5 fF is coupling to one neighbour), and the port's stated driver reaches its end at 377 ps. The ``clk`` pin's net did not cross bank 5 on M7 as planned. The global router took it 50 um west along the north edge on M6 and down the channel between banks 4 and 5 on M5 (4,487 ohm in all). In global routing trials on run 4's tree, closing M2 to M6 in the strip along the north edge did not change that route. Closing the channels as well made the router drop the north nets' rule for congestion (``GRT-0273``) and run through its extra iterations, since the other north pins come down the channels; that trial was stopped. The ``clk`` net's guides are now replaced after global routing by one M7 column over bank 5 (``flow/top/clock_pin_guide.tcl``), and every north pin's net has a rule of twice the spacing on M4 to M7.
+- The grid: the VSS rail under the lowest egress row lies on the die edge, where the grid generator removes every via (``PDN-0195``, 145 vias from M1 to M2 and 7 from M2 to M5). That row is left out now, and the egress channel has a strap pair of its own. The stacked vias were cut to four rows (M5 to M8) and three columns (bank M6 to M9), which gives landing pads of 0.374 um on M6 and 0.516 um on M7 in a trial of the grid, against 640 nm. M9 now has a strap of each rail every 10.8 um. The drop at a bank in run 4 grew with the distance from the point where the static analysis feeds the bank's power (one node a bank, 50.2 um from its west edge) to the nearest M9 stack on that bank strap: 0.2, 2.6, 5.1, 7.5 and 10.0 um for banks 3 to 7, and 1.2, 3.8, 7.0, 12.7 and 24.2 mV.
+- The read-data bits 27 to 29 of each bank, which no table uses, are no longer carried through the two response registers of each bank at the top (48 flip-flops fewer). The bench and the structure check passed on the change, and the mutant draw then left survivor 103 (a held count of two in bank 4's input buffer), which the new ``input_drain`` run catches (commit 35819b9).
+
+The hold margin of the flow was raised from 10 to 20 ps for this run and put back: with 20, the repair after the tree found 7,446 endpoints and stopped at the buffer limit (``RSZ-0060``, 6,744 buffers, worst still -41.6 ps).
+
+Placement read +33.6 ps setup at SS and +0.5 ps hold at FF (ideal clock), 29,305 cells. After the tree and repair: setup +23.7 ps, hold +9.8 ps, 3,609 hold buffers. Global routing ended with no overflow and setup +22.5 ps.
+
+Run 5a, with a rule of twice the width and spacing on the north pins' nets, was stopped in detailed routing. Its violations fell from 21,759 after the first pass to 1,436 after the eighth, and 1,448 of the 1,479 markers after the fifth pass were ``Rect Only`` on M4 to M7, all on those nets: the wide wires' vias break the layers' rectangle-only rule. Run 5b keeps the doubled spacing only.
+
+Run 5b (commit after 35819b9) routed from the same tree with the doubled spacing only. Global routing again ended without overflow and added 349 hold buffers. Detailed routing fell from 16,530 violations after the first pass to 3,030, 2,252, 137 and 27, stayed at 23 from the 6th to about the 50th pass, and ended its 64 passes in 119 minutes with 6 (``5_route_drc.rpt``), every one a short on M6 between a top net into a bank pin and the bank's abstract, 4.6 um inside a north bank::
+
+    violation type: Short
+        srcs: net:g_bank\[4\].credit_s5\[2\] inst:u_bank4
+        bbox = (136.2450, 184.1920) - ... on Layer M6
+
+At the 15th pass the 23 were shorts against the bank's first supply strap inside its pin edge (y = 183.68 um), as in run 4. Closing M6 along the pin edges did not remove them: the count at each stage is the same as in run 4 (22 at the 15th pass, 6 at the end). A fix on the top's side alone has not been found. The bank can leave M6 free in a strip along its pin edge and keep that strip out of its abstract's obstruction, so that a top net can turn there legally; that is a rebuild of the bank.
+
+The final report, with the extracted parasitics read for each corner (``6_final_summary.rpt``)::
+
+    slow setup worst slack 65.0 ps, total negative slack 0.0 ps
+    fast hold worst slack 1.9 ps, total negative slack 0.0 ps
+    registers clock latency at slow, 7547 pins: min 207.0, mean 412.7, max 449.1, spread 242.2 ps
+    macros clock latency at slow, 8 pins: min 246.1, mean 263.8, max 291.3, spread 45.2 ps
+    cells 35064 (flip-flops 7547, clock gates 256, clock buffers 1223, hold buffers 3883), 5438 um2
+
+The ``clk`` pin's net now runs straight down over bank 5 on M7 (x = 272.72 um), and the mean register arrival at SS fell from 585 to 413 ps. The bank pins lead it by 149 ps, against the 164.5 ps of the bank's view. Hold at FF, -10.4 ps in run 4, is met in the flow's report without the ECO.
+
+.. list-table:: Top run 4 against run 5b (final report, SS setup and FF hold)
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5b
+   * - Setup
+     - +29.6 ps
+     - +65.0 ps
+   * - Hold
+     - -10.4 ps
+     - +1.9 ps
+   * - Register latency, mean at SS
+     - 585 ps
+     - 413 ps
+   * - Hold buffers
+     - 3,756
+     - 3,883
+   * - Router violations
+     - 6 M6 shorts
+     - 6 M6 shorts
+   * - Cells
+     - 35,298
+     - 35,064
+
+Sign-off of run 5b
+------------------
+
+``signoff run signoff/cqm_top.toml --record`` on every check but drc (16 minutes at 8 threads), with the pending list of run 4, printed::
+
+    SIGNOFF FAIL cqm_top (not signed off): 19 passed; failed: structure, grid, lvs, slack, constrained, levels, record; open: routing, ir, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Of the failures, grid, lvs, slack and constrained failed only because their run-4 rows in signoff/pending no longer match a miss ("nothing fails under the pending row"): the VSS rail of the egress channel is reached, lvs finds no open and no short, hold is met in every mode and corner, and no endpoint is untimed. Record failed the same way after it wrote the top's 26 figures to ``runs/signoff.csv``. Structure found ``reg_rdata[27]`` to ``[29]`` constant, now that the read-data bits that no table uses are not carried; they are listed under ``[[allow]]`` with their reason. Levels found the bank's report older than ``rtl/cqm_top.sv`` and the bank's bench list, which the bank's design reads, so the bank was signed off again. Those rows were taken out of signoff/pending, and the entry was added, after the run; the checks were not run again in this pass.
+
+The misses that stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 5b
+     - Run 4
+   * - ir, VDD
+     - 3.26% (22.8 mV) at ``u_bank7``
+     - 3.46% at ``u_bank7``
+   * - ir, VSS
+     - 2.21% (15.5 mV) at ``u_bank6``
+     - not computed (VSS in two pieces)
+   * - routing
+     - 6 M6 shorts against the banks' abstracts
+     - 6
+   * - electrical, slew
+     - 375 ps at ``g_bank[7].u_credit_s5/_072_/Y``
+     - 446 ps on the clk pin's wire, 377 ps on ``reg_addr[2]``
+
+The drop at each bank's feed point grows along the north arm, on VDD 3.6, 8.4, 8.3, 14.1 and 22.8 mV for banks 3 to 7. Doubling the M9 straps took bank 7 from 24.2 to 22.8 mV only, so the distance from the feed point to the nearest via stack was not the main cause, as run 4's figures had suggested. The cause has not been found.
+
+The drc check, run on its own (``--only drc``, 44 minutes at 6 threads, 363 of the die's 1,815 windows), failed only on the three pending rows of run 4, whose rules no longer fail: the stacked vias' landing pads keep within the M6 and M7 width rules, and the bend at the short is gone. 86,451 markers in 19 rules that stock blocks also break are not judged by the command. The bank was signed off again on its unchanged database (``SIGNOFF PASS cqm_bank: 27 passed``), because ``rtl/cqm_top.sv`` and its bench list had changed.
+
+The project's own checks on run 5b and bank route run 8:
+
+- ``make vt-mix``: bank 25.8% SLVT, the top's own cells 24.9%, the whole design 25.7%, PASS.
+- ``make flat-timing`` with the flow's parasitics, no driver of a loaded net without them: func at SS setup +9.3 ps and hold +22.8 ps, func at FF hold +0.9 ps, shift at SS hold +22.8 ps, shift at FF hold +0.9 ps, PASS in all four. ``make flat-timing-unannotated-bad`` drops every twentieth net of the top's parasitics, and the check fails as it must (1,840 drivers without parasitics).
+- ``make ir-sum``: VDD 3.61% (bank 0.34%, top 3.26%) against 3%, FAIL; VSS 2.72%, within it.
+- ``make scan-shift-top`` and ``make top-check-floorplan`` on run 5b were still running when this record was written.
+
+No hold ECO was run: run 5b meets hold without one.
+
 Not done
 --------
 
-The fixes above, in one next run: a strap pair in the egress channel, a hold ECO on the routed database as a scripted stage, the bank's M6 straps and abstract clear of the pin strip (a bank rebuild), the clk wire's slew, the tied-low read-data bits, stacked supply vias with pads within 640 nm, more supply at the east end of the north arm, and a full sign-off run with drc.
+The bank's pin strip kept free on M6 and out of its abstract's obstruction (a bank rebuild) for the six shorts, the cause of the drop along the north arm, the slew of one credit spine output toward bank 7, a second sign-off run of the top after the pending list and the ``[[allow]]`` entry were corrected, and a full ``make signoff`` from a clean checkout.

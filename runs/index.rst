@@ -182,5 +182,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 6
      - 5,475
      - cqm_top_route.rst
+   * - cqm_top
+     - 5a, wide rule on north pin nets (stopped in detailed route)
+     - 3cdadf0
+     - detailed route, 8 of 64 passes
+     - +22.5
+     - 0
+     - +9.8
+     - 0
+     - 1,436
+     - 
+     - cqm_top_route.rst
+   * - cqm_top
+     - 5b, doubled spacing only; sign-off FAIL
+     - 35819b9, working tree
+     - GDS, sign-off
+     - +65.0
+     - 0
+     - +1.9
+     - 0
+     - 6
+     - 5,438
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

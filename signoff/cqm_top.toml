@@ -103,3 +103,8 @@ reason = "register-port reset, asserted asynchronously at the pin, into its rese
 what = "unread_input"
 names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest table entry that a write carries is the port entry of 27 data bits; the upper bits of the 32-bit write data are ignored, as the interface states"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]"]
+reason = "no table entry, counter or control register has a field in bits 27 to 29, which read as zero, as the interface states"
