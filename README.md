@@ -19,7 +19,7 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | Top's own cells | about 16,000 | 29,691 placed | top placement run 9 |
 | SLVT share | at most 28% | bank 25.8%, top 24.9%, whole design 25.7% (routed) | `make vt-mix` on bank route run 8 and top run 5b |
 | Bank utilization | 52% at the routed stage | 52.0% routed (die 100.44 x 145.26 um, 14,590 um2) | bank route runs 7 and 8, runs/cqm_bank_route.rst |
-| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 4 |
+| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 5b |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 19, bank passes | top: `signoff run --only mutants`, bench of 35819b9; bank: its sign-off run after top run 5b |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.36% (pins as sources); top VDD 3.26% at bank 7, VSS 2.21% at bank 6 (M9 bump sites as sources), over the top's 2% | bank route run 8 and top run 5b sign-off |
 | Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +0.9 ps at FF) | bank run 8, top run 5b, `make flat-timing` |
@@ -77,6 +77,6 @@ Open, and not signed off:
 
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
 - `cqm_top` (top run 5b, runs/cqm_top_route.rst) fails its sign-off run on the items in signoff/pending: static drop of 3.26% on VDD at bank 7 and 2.21% on VSS at bank 6 against the top's 2%, six M6 shorts between top wires and the banks' abstracts at the bank pins (the router's count; lvs passes), one output at 375 ps against the 320 ps slew limit. Its drc, run on its own, breaks no rule that stock blocks keep. Setup and hold pass in every mode and corner, and so do lvs, the grid, crossings and the constrained-endpoint check.
-- The project's own checks on the routed levels: Vt mix passes (25.7% SLVT overall), flat timing with the flow's parasitics passes in func and shift at SS and FF, and its unannotated-driver rule fails on spoilt parasitics as it must. The IR sum of both levels fails on VDD (3.61% against 3%) and passes on VSS (2.72%). The shift simulation of the 37 chains and the top floorplan check of run 5b were still running when this landed.
+- The project's own checks on the routed levels: Vt mix passes (25.7% SLVT overall), flat timing with the flow's parasitics passes in func and shift at SS and FF, and its unannotated-driver rule fails on spoilt parasitics as it must. The IR sum of both levels fails on VDD (3.61% against 3%) and passes on VSS (2.72%). The top floorplan and scan rules pass on run 5b's placement and fail on the spoilt copy. The shift simulation of the 37 chains on run 5b was still running when this landed.
 - The top's own cell count (35,064 routed, 3,883 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
