@@ -277,7 +277,7 @@ The project's own checks on run 5b and bank route run 8:
 - ``make flat-timing`` with the flow's parasitics, no driver of a loaded net without them: func at SS setup +9.3 ps and hold +22.8 ps, func at FF hold +0.9 ps, shift at SS hold +22.8 ps, shift at FF hold +0.9 ps, PASS in all four. ``make flat-timing-unannotated-bad`` drops every twentieth net of the top's parasitics, and the check fails as it must (1,840 drivers without parasitics).
 - ``make ir-sum``: VDD 3.61% (bank 0.34%, top 3.26%) against 3%, FAIL; VSS 2.72%, within it.
 - ``make top-check-floorplan`` and its spoilt case on run 5b's placed database: PASS (channels 7.992 to 10.008 um, utilization of the L 84.3%), and each rule failed on the spoilt copy.
-- ``make scan-shift-top`` on run 5b's routed netlists was still running when this record was written.
+- ``make scan-shift-top`` on run 5b's routed netlists: the four clk chains of 1,866, 1,866, 1,866 and 1,865 flip-flops, the reg_clk chain of 76 and the 32 bank chains of 527 shift (24,403 scan flip-flops), PASS.
 
 No hold ECO was run: run 5b meets hold without one.
 

@@ -77,6 +77,6 @@ Open, and not signed off:
 
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
 - `cqm_top` (top run 5b, runs/cqm_top_route.rst) fails its sign-off run on the items in signoff/pending: static drop of 3.26% on VDD at bank 7 and 2.21% on VSS at bank 6 against the top's 2%, six M6 shorts between top wires and the banks' abstracts at the bank pins (the router's count; lvs passes), one output at 375 ps against the 320 ps slew limit. Its drc, run on its own, breaks no rule that stock blocks keep. Setup and hold pass in every mode and corner, and so do lvs, the grid, crossings and the constrained-endpoint check.
-- The project's own checks on the routed levels: Vt mix passes (25.7% SLVT overall), flat timing with the flow's parasitics passes in func and shift at SS and FF, and its unannotated-driver rule fails on spoilt parasitics as it must. The IR sum of both levels fails on VDD (3.61% against 3%) and passes on VSS (2.72%). The top floorplan and scan rules pass on run 5b's placement and fail on the spoilt copy. The shift simulation of the 37 chains on run 5b was still running when this landed.
+- The project's own checks on the routed levels: Vt mix passes (25.7% SLVT overall), flat timing with the flow's parasitics passes in func and shift at SS and FF, and its unannotated-driver rule fails on spoilt parasitics as it must. The IR sum of both levels fails on VDD (3.61% against 3%) and passes on VSS (2.72%). The top floorplan and scan rules pass on run 5b's placement and fail on the spoilt copy. The shift simulation passes on all 37 chains of run 5b's routed netlists.
 - The top's own cell count (35,064 routed, 3,883 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
