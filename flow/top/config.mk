@@ -84,7 +84,9 @@ export CTS_TAP_STAGES = 4
 export CTS_BALANCE_TOLERANCE_PS = 10
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 10
+# the flow repairs slew to 20% under the limit: a credit spine output toward bank 7 read
+# 375 ps after routing against 320 in run 5b, which global routing had put under 288
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_root.tcl

@@ -48,6 +48,71 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# banks: their M6 supply straps meet the M9 straps above them, so M7 stays free for signals
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells cqm_bank -halo {0 0 0 0}
-add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
+# Banks: their M6 supply straps meet the M9 straps above them, so M7 stays free for signals.
+# The top grid's M8 stops at the banks, so over a bank each M9 strap was fed only through
+# the bank's own M6: the bump columns that lie over a channel reached nothing, and the
+# banks furthest along the north arm dropped most (run 5b: 22.8 mV at bank 7, against 3.6
+# mV at bank 3). Each bank's grid therefore has M8 straps of its own, joined to every M9
+# strap, laid in the gaps between the bank's M6 supply pairs so that the M6 to M9 stacks
+# pass between them. The gaps lie differently in R0 and MX, so each orientation has its
+# own grid, with the offset taken from the bank's supply pins.
+proc pdn_um {value} { return [ord::dbu_to_microns $value] }
+
+# centre of a gap between two M6 supply pairs, from the instance's lower edge, and the
+# pitch of the pairs
+proc bank_m8_offset {inst} {
+  set bbox [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    utl::error FLW 723 "[$inst getName] stands in $orient; the bank grids know R0 and MX"
+  }
+  set edges {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {$orient eq "R0"} {
+          lappend edges [list [pdn_um [expr {[$bbox yMin] + [$box yMin]}]] [pdn_um [expr {[$bbox yMin] + [$box yMax]}]]]
+        } else {
+          lappend edges [list [pdn_um [expr {[$bbox yMax] - [$box yMax]}]] [pdn_um [expr {[$bbox yMax] - [$box yMin]}]]]
+        }
+      }
+    }
+  }
+  set edges [lsort -unique -real -index 0 $edges]
+  if {[llength $edges] < 4} {
+    utl::error FLW 721 "[$inst getName] has [llength $edges] M6 supply straps"
+  }
+  # straps alternate VSS and VDD in pairs; the pair pitch is the distance between the first
+  # strap and the third
+  set pitch [expr {[lindex $edges 2 0] - [lindex $edges 0 0]}]
+  set gap_centre [expr {([lindex $edges 1 1] + [lindex $edges 2 0]) / 2.0}]
+  set offset [expr {fmod($gap_centre - [pdn_um [$bbox yMin]], $pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return [list [format %.3f $offset] [format %.3f $pitch]]
+}
+
+set bank_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cqm_bank"} {
+    dict lappend bank_groups [$inst getOrient] $inst
+  }
+}
+dict for {orient insts} $bank_groups {
+  set names [lmap inst $insts {$inst getName}]
+  lassign [bank_m8_offset [lindex $insts 0]] offset pitch
+  foreach inst [lrange $insts 1 end] {
+    if {abs([lindex [bank_m8_offset $inst] 0] - $offset) > 0.001} {
+      utl::error FLW 722 "[$inst getName] has its supply gaps elsewhere than [lindex $names 0]"
+    }
+  }
+  utl::report "bank grid $orient: [join $names {, }]; M8 straps at $offset um from the lower edge, pairs every $pitch um"
+  define_pdn_grid -name bank_$orient -voltage_domains CORE -macro -instances $names -halo {0 0 0 0}
+  add_pdn_stripe -grid bank_$orient -layer M8 -width 1.6 -spacing [expr {$pitch - 1.6}] \
+    -pitch [expr {2 * $pitch}] -offset $offset
+  add_pdn_connect -grid bank_$orient -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
+  add_pdn_connect -grid bank_$orient -layers {M8 M9} -cut_pitch 0.114
+}
