@@ -65,7 +65,7 @@ Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um
      - x from 318.744 to 327, y from 0 to 145.26
      - egress registers of banks 0 to 2, beside their pins
 
-Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only, in straps of 1.6 um on a 10.8 um pitch for each rail. The M9 straps reach the banks' M6 supply straps through stacked vias of three by three cuts, so that no point of a bank strap is more than 5.4 um from a via stack of its rail. The stacked vias from the M5 straps to M8 have four rows of cuts. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
+Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only, in straps of 1.6 um on a 10.8 um pitch for each rail. The M9 straps reach the banks' M6 supply straps through stacked vias of three by three cuts, so that no point of a bank strap is more than 5.4 um from a via stack of its rail. Over each bank, M8 straps of the bank's own grid (1.6 um, each rail every 10.8 um) join every M9 strap, in the gaps between the bank's M6 supply pairs, so that the stacks pass between them; without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing. The stacked vias from the M5 straps to M8 have four rows of cuts. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
 Nets to the north pins have a rule of twice the width and spacing on M4 to M7, which halves their resistance and most of their coupling over the 145 um to the spine. Along the pin edge of each bank, M6 is closed in a strip 1.08 um deep, so that spine buses keep off the tracks where nets into bank pins turn. The ``clk`` pin's net is guided on M7 straight down over bank 5 (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5.
 
@@ -93,6 +93,25 @@ A bank's flip-flops are clocked later than its pin by the clock tree path of its
      - 398.4 to 462.1
 
 The target for the bank pins was 345.0 ps, the mean register arrival before timing repair less 164.5 ps. The chains took 0 to 3 delay buffers each and met it within 16.4 ps.
+
+ECO after routing
+-----------------
+
+``make top-eco`` (``flow/top/eco.tcl``) makes the top's last repairs on the finished database. It reads the filled database of the route with both corners and the extracted parasitics of the final report, and then:
+
+- repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
+- repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
+- places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved, the nets that the route left with violations (the shorts at the bank pins) and the nets with a non-default rule, on new guides; the ``clk`` pin's net gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
+- fills the rows again. Its result is the fill database of the flow variant ``eco``, from which the stock final report extracts the parasitics again and the GDS is merged.
+
+Only the nets that the repair makes or splits are timed on their global routes, and the others keep their extracted parasitics. The flow's extraction and the sign-off's gave the same worst hold slack in top run 4 (-10.4 ps), so the margins cover the new nets alone.
+
+Two kinds of untouched nets lose their wires as well, because the router cannot repair them incrementally:
+
+- nets that the last route left with violations. When the router rips them up, it finds their pins without an access point (``DRT-1231``) and stops.
+- nets with a non-default rule, such as the roots of the gated clock trees and the north pin nets. Read back from the database, their rule spacing applies to their pin access on M1 and M2, which gave about 1,650 violations against the rails that the router could not clear (top run 4).
+
+The stage has not finished on any database yet. On top run 4 the router stopped in its third pass with ``DRT-1231`` on untouched nets near the new wires. On top run 5b it repaired one slew (3 nets, 1 resized cell and 2 buffers) and hold (12 buffers), and routed 736 nets again: the router's first pass left 1,419 violations, and the second was stopped at half way after 90 minutes, as it could not end within the session. Rerouting the 704 nets with a non-default rule makes most of that work. The shorts at the bank pins are therefore still in the routed top.
 
 Pins
 ----

@@ -94,6 +94,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_pin_guide.tcl
 
+# eco on the routed top: the margins cover the estimated parasitics of the nets that the
+# eco makes, since every other net keeps its extracted parasitics
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 5
+
 # final report: the static drop is analysed by the sign-off from the bump sites, so the
 # flow's own analysis, fed from every top strap, is left out
 export PWR_NETS_VOLTAGES =

@@ -10,7 +10,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-pin-order top-picture top-early \
-  top-cts top-grt top-route top-final top-route-picture top-bumps \
+  top-cts top-grt top-route top-final top-eco top-route-picture top-bumps \
   top-check-floorplan top-check-floorplan-bad
 
 # the netlist alone needs no view of the bank
@@ -49,6 +49,21 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
+
+# Slew, hold and the route's leftover violations repaired on the finished top, written as
+# the fill result of a flow variant of its own, so that the stock final report extracts it
+# again and the GDS merge takes it. It follows top-final and replaces its copies.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cqm_top/eco
+
+top-eco: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.spef
+	ECO_SOURCE_DIR=$(TOP_RESULTS) $(TOP_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	mkdir -p $(TOP_OUT)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
 
 top-pin-order: $(TOP_OUT)/placed.odb
 	PIN_ORDER_DB=$< PIN_ORDER_CSV=$(TOP_OUT)/pin_order.csv \

@@ -1,0 +1,244 @@
+# The top's last repairs on the finished database: slew and capacitance violations, hold
+# under the margin, and the nets that the route left with violations, which are routed
+# again. Run by make top-eco.
+set eco_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_dir $::env(ECO_SOURCE_DIR)
+set start [clock seconds]
+
+proc report_step {text} {
+  utl::report [format "eco: %s (%d s)" $text [expr {[clock seconds] - $::start}]]
+}
+
+proc report_eco_timing {stage} {
+  foreach scene $::env(CORNERS) {
+    set handle [sta::find_scene $scene]
+    foreach side {max min} check {setup hold} {
+      utl::report [format "eco %s: %s %s worst slack %.2f ps, total negative slack %.2f ps" $stage $scene \
+        $check [expr {[sta::worst_slack_scene $handle $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $handle $side] * 1e12}]]
+    }
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+
+# hold endpoints below the given slack in ps
+proc hold_endpoints {limit} {
+  set pins {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# the routed top, both corners, and the extracted parasitics for each
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $source_dir/6_1_fill.odb
+log_cmd read_sdc $source_dir/6_1_fill.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The repair times the nets that it makes or splits on their global routes, so the
+# estimate is made first. The parasitics read after it replace it on every other net.
+log_cmd estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $source_dir/6_final.spef
+}
+report_step "design and parasitics read"
+report_eco_timing before
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set terminals {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set terminals [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+log_cmd remove_fillers
+
+# slew, capacitance and fanout on the extracted parasitics; only outright violations are
+# repaired, since every change costs a detailed route around it
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+report_step "slew and capacitance repaired"
+
+# hold repair, where an endpoint lies under the margin
+if {[llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]} {
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  report_step "hold repaired"
+} else {
+  report_step "no hold endpoint under $::env(ECO_HOLD_MARGIN) ps, hold left as routed"
+}
+
+# Endpoints that the repair gives up on (RSZ-0064) get a buffer of their own. The delay
+# cells of the library are on the don't-use list, so the hold buffer is used.
+set leftovers [hold_endpoints $::env(ECO_HOLD_MARGIN)]
+utl::report "eco: [llength $leftovers] hold endpoints left below the margin after repair"
+foreach pin $leftovers {
+  utl::report "eco: buffer before [get_full_name $pin]"
+  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin
+}
+
+# new and resized cells
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  dict set changed $name $inst
+}
+utl::report "eco: $added cells added, $resized resized"
+
+# legalize only the changed cells, with the rest of the placement held
+log_cmd global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set locations [dict map {name inst} $changed {$inst getLocation}]
+log_cmd detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# nets whose terminals changed or moved lose their wires
+set rerouted {}
+foreach inst [dict values $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set now [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![dict exists $terminals $name] || [dict get $terminals $name] ne $now} {
+    dict set rerouted $name $net
+  }
+}
+
+# The incremental router rips up the nets that the last route left with violations, and
+# stops on their pins for want of an access point (DRT-1231) unless they are routed afresh,
+# so they lose their wires as well.
+set violating 0
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] ne "DRC"} continue
+  set markers [$category getMarkers]
+  foreach kind [$category getMarkerCategories] {
+    lappend markers {*}[$kind getMarkers]
+  }
+  foreach marker $markers {
+    regsub {^Layer: \S+ } [$marker getName] {} sources
+    foreach name [split $sources ","] {
+      set net [$block findNet [string trim $name]]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] $net
+        incr violating
+      }
+    }
+  }
+}
+
+# Nets with a non-default rule (the clock tree roots) are routed afresh as well. Read back
+# from the database, their rule's spacing also applies to their pin access on M1 and M2,
+# which the incremental router cannot clear next to the rails.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $rerouted [$net getName]]} {
+    dict set rerouted [$net getName] $net
+    incr ruled
+  }
+}
+
+set moved 0
+dict for {name inst} $changed {
+  if {[dict get $locations $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set destroyed 0
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::report "eco: $moved changed cells moved by legalization, [dict size $rerouted] nets to route\
+  ($violating with violations left by the last route, $ruled with a non-default rule), $destroyed wires destroyed"
+log_cmd global_route -end_incremental
+# the clk pin's net keeps its single M7 column (flow/top/clock_pin_guide.tcl)
+if {[dict exists $rerouted clk]} {
+  source $eco_dir/clock_pin_guide.tcl
+}
+report_step "placed and globally routed"
+
+# every net left without wires must have route guides
+set unrouted 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets to route have no route guides: [lrange $unguided 0 9]"
+}
+utl::report "eco: $unrouted nets to route in detail"
+
+# detailed route with the flow's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ?
+  $::env(DETAILED_ROUTE_ARGS) : [concat $route_args {-verbose 1 -drc_report_iter_step 5}]}]
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt {*}$route_args
+report_step "detailed routed"
+check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# fill and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_eco_timing "after routing, parasitics of the new nets estimated"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+report_step done

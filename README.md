@@ -44,6 +44,7 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 | `make bench` | the top-level bench through `signoff` |
 | `make bank-synth`, `bank-floorplan`, `bank-place` | the bank's flow stages, in build/cqm_bank |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, in build/flow_top and build/cqm_top |
+| `make top-eco` | the top's slew and hold repair and the reroute of the route's leftover violations on the finished database (flow variant `eco` in build/flow_top), its final report and GDS, copied over build/cqm_top/final.*; it has not finished on any database yet (doc/integration.rst) |
 | `make bank-cts` to `bank-final`, `bank-views` | the bank's back end, its abstract, GDS and one Liberty view a corner |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each and the project's own checks (hours; outside CI) |
 | `make bank-early`, `top-early` | `signoff run --early` on the placed database or netlist |
