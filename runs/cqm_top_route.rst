@@ -285,3 +285,108 @@ Not done
 --------
 
 The bank's pin strip kept free on M6 and out of its abstract's obstruction (a bank rebuild) for the six shorts, the cause of the drop along the north arm, the slew of one credit spine output toward bank 7, a second sign-off run of the top after the pending list and the ``[[allow]]`` entry were corrected, and a full ``make signoff`` from a clean checkout.
+
+Run 6: M8 over the banks, slew margin 20%
+-----------------------------------------
+
+The cause of run 5b's drop, read from the sign-off's own output (``ir/VDD.current.csv`` of its ir check, the current in each resistor of the grid): over the north arm the M9 strap at x = 440.2 um, which lies over the channel between banks 6 and 7 and carries four VDD bumps, carried no current at all, and no M8 to M9 via on it did either. The top grid's M8 straps stop at every bank (``M8 434.658 to 441.026`` at y = 231.2 um, and the same pieces in each channel), because the banks' own grid owns the layers of its M6 to M9 stacks over the bank. Over a bank, each M9 strap was therefore joined to the rest of the grid only through the bank's M6 supply straps, and a bump column fed mostly the bank under it. The banks with three VDD bump columns over them (banks 0, 2 and 3) read 3.6 to 4.0 mV, those with two read 8 to 10 mV, and banks 6 and 7, which share the dead column over their channel, 14.1 and 22.8 mV. On VSS the column at x = 329.0 um, over the channel between banks 5 and 6, is the dead one, and banks 5 and 6 read worst.
+
+The fix (``flow/top/pdn.tcl``): each bank's grid gets M8 straps of its own, 1.6 um wide, VDD and VSS each every 10.8 um, joined to every M9 strap. They lie in the gaps between the bank's M6 supply pairs (pairs every 5.4 um), 1.56 um from the pairs on either side, so that the M6 to M9 stacks pass between them. The gaps lie differently in R0 and MX, so each orientation has a grid of its own, and the script reads the offset from the bank's supply pins (R0 3.675 um, MX 1.185 um from the lower edge). A first try with straps at the top grid's M8 offset dropped two thirds of the M6 to M9 stacks (VDD stacks in bank 0: 0 of 243), and the grid check found the banks' M6 straps unconnected.
+
+Before the top was built again, the grid was rebuilt on run 5b's routed database and judged by the sign-off's own check. M8 and M9 carry no signal, so only the supply changed::
+
+    read_db build/cqm_top/final.odb     ;# run 5b
+    pdngen -ripup
+    source flow/top/pdn.tcl
+    pdngen
+    write_db final_regrid.odb
+
+``signoff run`` on a copy of ``signoff/cqm_top.toml`` whose ``[files] odb`` names that database, ``--only grid,ir``, printed ``PASS grid 7 of 7``; ir failed only on its two pending rows, which no longer match a miss. Its ``ir/VDD.log`` and ``ir/VSS.log``::
+
+    VDD  Worstcase IR drop: 1.27e-02 V   Percentage drop  : 1.82 %
+    VSS  Worstcase IR drop: 1.00e-02 V   Percentage drop  : 1.43 %
+
+The same copy with run 5b's grid read 3.26% and 2.21%, as the sign-off of run 5b did. The banks now read 2.8 to 6.8 mV on VDD; the worst node is a cell in the spine's lowest row at x = 52 um (12.7 mV), which read 13.1 mV before.
+
+The slew of run 5b, 375 ps at ``g_bank[7].u_credit_s5/_072_/Y`` (an INVx1 at x = 366.6 um driving bank 7's ``crd_flow[43]`` about 120 um away), was under the flow's repair target of 288 ps at global route. The flow now repairs slew to 20% under the limit (``SLEW_MARGIN = 20``).
+
+Top run 6 was built from the floorplan on (commit 9b771b0, with run 5b's synthesized netlist and bank route run 8's views). Its grid step printed::
+
+    bank grid R0: u_bank0, u_bank1, u_bank2; M8 straps at 3.675 um from the lower edge, pairs every 5.400 um
+    bank grid MX: u_bank3, u_bank4, u_bank5, u_bank6, u_bank7; M8 straps at 1.185 um from the lower edge, pairs every 5.400 um
+
+Placement read setup +44.8 ps at SS and hold +0.6 ps at FF with 29,345 cells (run 5b: +38.1 ps, +0.5 ps, 29,296). Global routing had no overflow (15.3% of the resources used) and setup +22.3 ps; its slew repair at the new margin found 38 nets (run 5b: 17) and inserted 55 buffers. Detailed routing was first started at 6 threads beside two other routes, stopped in its third pass, and run again at 14 threads alone (81 minutes): 16,091, 2,931, 2,177, 108 and 25 violations after the first five passes, 22 to 25 until the 59th, and 14 at the end, all shorts on M6 (run 5b: 6)::
+
+    violation type: Short
+        srcs: net:bank_msg_data\[238\] inst:u_bank7
+        bbox = (499.4450, 184.1920) - (499.7550, 184.2240) on Layer M6
+    violation type: Short
+        srcs: net:VDD net:bank_cfg_rdata\[137\]
+        bbox = (197.8130, 183.2320) - (198.3150, 183.2640) on Layer M6
+
+Eleven are against the abstracts of banks 4 to 7 at y = 184.19 um, as in run 5b, and three are against bank 4's first VDD strap inside its pin edge (y = 183.1 to 183.3 um). In run 5b's database such a net (``g_bank[7].command_2[39]``) runs from M6 at y = 178.32 um up two M7 legs into the bank to y = 184.21 um and is closed there by an M6 piece over the bank: the router's detour around a spacing conflict on M6 under the pin edge.
+
+The final report (``6_final_summary.rpt``)::
+
+    slow setup worst slack 55.4 ps, total negative slack 0.0 ps
+    fast hold worst slack 1.5 ps, total negative slack 0.0 ps
+    registers clock latency at slow, 7547 pins: min 216.0, mean 445.4, max 485.3, spread 269.4 ps
+    macros clock latency at slow, 8 pins: min 275.5, mean 286.0, max 308.6, spread 33.1 ps
+    cells 35168 (flip-flops 7547, clock gates 256, clock buffers 1230, hold buffers 3913), 5447 um2
+
+and its slew check (``6_finish.rpt``)::
+
+    Pin                                    Limit    Slew   Slack
+    wire9305/A                            320.00  456.33 -136.33 (VIOLATED)
+
+``wire9305`` is the input buffer of ``scan_in[5]``, placed in the spine at (323.5, 177.4) um, 147 um below its pin on the north edge; the port's own wire is what the flow's repair does not buffer. Run 5b's credit spine output is no longer a violator.
+
+Clean-checkout run of ``make signoff`` (stopped in the top's detailed route)
+---------------------------------------------------------------------------
+
+``make signoff NUM_CORES=8`` was run from a fresh clone of commit 9bf2ce9 (run 5b's set-up) with an empty build folder. ``scripts/signoff_steps.sh`` printed::
+
+    PASS bank_build (2602 s)
+    PASS bank_views (87 s)
+    PASS bank_signoff (752 s)
+
+The bank's sign-off in that run ended ``SIGNOFF PASS cqm_bank: 28 passed`` with the figures of bank route run 8 (setup +9.339 ps, hold +7.456 ps, 36.388 mW, 213,330 um of wire). The flow's own hash of each stage's database (the ``sha1sum .odb`` column of the ORFS logs) equals the earlier build's: bank ``5_2_route`` 986913c37ed5bcbc0046 and ``6_1_fill`` d037617f4b4fb23106a4; top ``2_4_floorplan_pdn`` a302c85c38897b61e24a, ``3_5_place_dp`` 6453d8c25fc0add564f8, ``4_1_cts`` 2b580849f384a83361ce and ``5_1_grt`` b7bc78d7c91de6a96223, as in run 5b. Its detailed route counted 16,530 and 3,030 violations after its first two passes, as run 5b's did. The run was stopped there, after 2 hours 45 minutes, to give its cores to top run 6: the rest of it would have repeated run 5b. The top's sign-off, the own checks and the end of ``make signoff`` from a clean checkout were therefore not run.
+
+ECO trial on run 5b
+-------------------
+
+``make top-eco TOP_WORK=build/flow_top_run5b NUM_CORES=3`` on run 5b's routed database (``flow/top/eco.tcl`` of commit 748071a) printed::
+
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0046] Found 14 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    eco: 8 changed cells moved by legalization, 739 nets to route (6 with violations left by the last route, 704 with a non-default rule), 705 wires destroyed
+    clk pin's net guided on M7 from x 272.46 to 273.03 um down to y 177.84 um
+    [INFO DRT-0199]   Number of violations = 1419.
+
+Its router's first pass took 85 minutes beside two other routes, and the second was at half way (704 violations) after another 90 minutes, when the trial was stopped. Most of that work is the 704 nets with a non-default rule (the north pin nets and the clock roots), which the stage routes afresh. The stage is not yet a way to remove the six shorts within a session.
+
+Sign-off of run 6
+-----------------
+
+``signoff run signoff/cqm_top.toml --record`` on every check but drc (``-j 6``, 20 minutes beside drc and the own checks), with signoff/pending updated before the run (the drop rows and the IR sum row taken out, the slew and short rows given run 6's figures), printed::
+
+    PASS  ir           2 of 2 items passed, 538 s
+    FAIL  lvs          6 of 7 items passed, 274 s
+            fail shorts: 1 shorts: VDD to bank_cfg_rdata[136] to bank_cfg_rdata[137] to bank_cfg_rdata[142]
+    FAIL  routing      4 of 6 items passed, 464 s
+            fail shorts: 3 shorts: VDD to bank_cfg_rdata[137] on V6 at 198.288 183.248 um, VDD to bank_cfg_rdata[142] on M6 at 199.696 183.312 um, VDD to bank_cfg_rdata[136] on V6 at 198.224 183.120 um
+            fail rules/Short/M6: 16 in .../routing/violations.txt ... [open: ...]
+    OPEN  electrical   7 of 13 items passed, 170 s
+            fail slew/func/SS: 1 pins over; worst wire9305/A 0.4563 ns (at most 0.32) [open: ...]
+    SIGNOFF FAIL cqm_top (not signed off): 25 passed; failed: routing, lvs; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+The static drop passes: VDD 1.83% (12.8 mV, at a clock buffer in the spine at x = 179.3 um) and VSS 1.48%; the banks read 2.8 to 6.8 mV on VDD (run 5b: 3.6 to 22.8 mV). Slack, clocks, crossings, constrained, power and the rest pass as in run 5b, and the record wrote the top's 26 figures to ``runs/signoff.csv`` (setup +55.4 ps, hold +1.5 ps, 307.5 mW). The three shorts to VDD, which run 5b did not have, were added to signoff/pending after the run, as rows of lvs and routing.
+
+The project's own checks on run 6 (bank route run 8):
+
+- ``make vt-mix``: bank 25.8% SLVT, the top's own cells 24.8%, the whole design 25.7%, PASS.
+- ``make ir-sum`` on both sign-off reports: VDD 0.344% + 1.832% = 2.176%, VSS 0.508% + 1.483% = 1.991%, PASS (run 5b: VDD 3.61%, FAIL).
+- ``make scan-shift-top`` on run 6's routed netlists: chains of 1,866, 1,866, 1,866, 1,865 and 76 flip-flops and 32 bank chains of 527 (24,403 scan flip-flops, 2,064 shift cycles), PASS.

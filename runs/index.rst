@@ -204,5 +204,38 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 6
      - 5,438
      - cqm_top_route.rst
+   * - cqm_top
+     - 6, M8 over the banks, slew margin 20%
+     - 9b771b0
+     - GDS, sign-off
+     - +55.4
+     - 0
+     - +1.5
+     - 0
+     - 14
+     - 5,447
+     - cqm_top_route.rst
+   * - cqm_bank
+     - ``make signoff`` from a clean clone; sign-off PASS, databases equal to route run 8
+     - 9bf2ce9
+     - GDS, sign-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 
+     - cqm_top_route.rst
+   * - cqm_top
+     - ``make signoff`` from a clean clone (stopped; equal to run 5b)
+     - 9bf2ce9
+     - detailed route, 2 of 64 passes
+     - +22.5
+     - 0
+     - 
+     - 0
+     - 3,030
+     - 
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

@@ -69,12 +69,19 @@ foreach net [$block getNets] {
 log_cmd remove_fillers
 
 # slew, capacitance and fanout on the extracted parasitics; only outright violations are
-# repaired, since every change costs a detailed route around it
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-report_step "slew and capacitance repaired"
+# repaired, since every change costs a detailed route around it. An empty ECO_SLEW_MARGIN
+# or ECO_HOLD_MARGIN leaves that repair out.
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  report_step "slew and capacitance repaired"
+} else {
+  report_step "slew and capacitance left as routed"
+}
 
 # hold repair, where an endpoint lies under the margin
-if {[llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]} {
+if {![env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  report_step "hold left as routed"
+} elseif {[llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]} {
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   report_step "hold repaired"
@@ -84,7 +91,7 @@ if {[llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]} {
 
 # Endpoints that the repair gives up on (RSZ-0064) get a buffer of their own. The delay
 # cells of the library are on the don't-use list, so the hold buffer is used.
-set leftovers [hold_endpoints $::env(ECO_HOLD_MARGIN)]
+set leftovers [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? [hold_endpoints $::env(ECO_HOLD_MARGIN)] : {}}]
 utl::report "eco: [llength $leftovers] hold endpoints left below the margin after repair"
 foreach pin $leftovers {
   utl::report "eco: buffer before [get_full_name $pin]"
@@ -164,13 +171,16 @@ foreach category [$block getMarkerCategories] {
   }
 }
 
-# Nets with a non-default rule (the clock tree roots) are routed afresh as well. Read back
-# from the database, their rule's spacing also applies to their pin access on M1 and M2,
-# which the incremental router cannot clear next to the rails.
+# Nets with a non-default rule (the clock tree roots, the north pin nets) keep their wires
+# and lose the rule. Read back from the database, the rule's spacing also applies to their
+# pin access on M1 and M2, which the incremental router cannot clear next to the rails
+# (about 1,650 violations in top run 4), and routing those nets afresh made most of the
+# stage's work (704 nets in the trial on run 5b). Their wires were routed to the rule, and
+# the sign-off holds every net to the LEF's spacing.
 set ruled 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $rerouted [$net getName]]} {
-    dict set rerouted [$net getName] $net
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
     incr ruled
   }
 }
@@ -190,7 +200,7 @@ dict for {name net} $rerouted {
   }
 }
 utl::report "eco: $moved changed cells moved by legalization, [dict size $rerouted] nets to route\
-  ($violating with violations left by the last route, $ruled with a non-default rule), $destroyed wires destroyed"
+  ($violating with violations left by the last route), $destroyed wires destroyed; $ruled nets lost their non-default rule"
 log_cmd global_route -end_incremental
 # the clk pin's net keeps its single M7 column (flow/top/clock_pin_guide.tcl)
 if {[dict exists $rerouted clk]} {
