@@ -101,17 +101,14 @@ ECO after routing
 
 - repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
 - repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
-- places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved, the nets that the route left with violations (the shorts at the bank pins) and the nets with a non-default rule, on new guides; the ``clk`` pin's net gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
+- places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved and the nets that the route left with violations (the shorts at the bank pins), on new guides; the ``clk`` pin's net, if it is among them, gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
 - fills the rows again. Its result is the fill database of the flow variant ``eco``, from which the stock final report extracts the parasitics again and the GDS is merged.
 
-Only the nets that the repair makes or splits are timed on their global routes, and the others keep their extracted parasitics. The flow's extraction and the sign-off's gave the same worst hold slack in top run 4 (-10.4 ps), so the margins cover the new nets alone.
+An empty ``ECO_SLEW_MARGIN`` or ``ECO_HOLD_MARGIN`` leaves that repair out. Only the nets that the repair makes or splits are timed on their global routes, and the others keep their extracted parasitics. The flow's extraction and the sign-off's gave the same worst hold slack in top run 4 (-10.4 ps), so the margins cover the new nets alone.
 
-Two kinds of untouched nets lose their wires as well, because the router cannot repair them incrementally:
+The nets that the last route left with violations lose their wires, since the router, ripping them up itself, finds their pins without an access point (``DRT-1231``) and stops. The nets with a non-default rule (the roots of the gated clock trees and the north pin nets) keep their wires and lose the rule: read back from the database, the rule's spacing applies to their pin access on M1 and M2 as well, which gave about 1,650 violations against the rails that the router could not clear (top run 4). Routing those 704 nets afresh, as a first version of the stage did, made most of its work: on top run 5b the router's first pass left 1,419 violations and took 85 minutes, and the trial was stopped in the second. Their wires were routed to the rule, and the sign-off holds every net to the LEF's spacing.
 
-- nets that the last route left with violations. When the router rips them up, it finds their pins without an access point (``DRT-1231``) and stops.
-- nets with a non-default rule, such as the roots of the gated clock trees and the north pin nets. Read back from the database, their rule spacing applies to their pin access on M1 and M2, which gave about 1,650 violations against the rails that the router could not clear (top run 4).
-
-The stage has not finished on any database yet. On top run 4 the router stopped in its third pass with ``DRT-1231`` on untouched nets near the new wires. On top run 5b it repaired one slew (3 nets, 1 resized cell and 2 buffers) and hold (12 buffers), and routed 736 nets again: the router's first pass left 1,419 violations, and the second was stopped at half way after 90 minutes, as it could not end within the session. Rerouting the 704 nets with a non-default rule makes most of that work. The shorts at the bank pins are therefore still in the routed top.
+The stage has not yet removed a violation. On top run 6 it routed the 11 nets of the route's 14 shorts again (42 minutes at 6 threads), and the router ended with the same 14 shorts (runs/cqm_top_route.rst).
 
 Pins
 ----

@@ -390,3 +390,16 @@ The project's own checks on run 6 (bank route run 8):
 - ``make vt-mix``: bank 25.8% SLVT, the top's own cells 24.8%, the whole design 25.7%, PASS.
 - ``make ir-sum`` on both sign-off reports: VDD 0.344% + 1.832% = 2.176%, VSS 0.508% + 1.483% = 1.991%, PASS (run 5b: VDD 3.61%, FAIL).
 - ``make scan-shift-top`` on run 6's routed netlists: chains of 1,866, 1,866, 1,866, 1,865 and 76 flip-flops and 32 bank chains of 527 (24,403 scan flip-flops, 2,064 shift cycles), PASS.
+- ``make flat-timing`` with the flow's parasitics, no driver of a loaded net without them: func at SS setup +9.3 ps and hold +23.4 ps, func at FF hold +1.5 ps, shift at SS hold +23.4 ps, shift at FF hold +1.5 ps, PASS in all four.
+
+The drc check, run on its own (``--only drc``, 27 minutes at 8 threads, 363 of the die's 1,815 windows), passed (``PASS drc 3 of 3 items``): the bank grids' new M8 straps and M8 to M9 vias break no rule that the command judges; 86,723 markers in 19 rules that stock blocks also break are not judged.
+
+ECO on run 6
+------------
+
+``make top-eco ECO_SLEW_MARGIN= ECO_HOLD_MARGIN= NUM_CORES=6`` (slew and hold left out: hold is met, and the one slew lies on a port's wire that a buffer in the rows cannot shorten) printed::
+
+    eco: 0 changed cells moved by legalization, 11 nets to route (11 with violations left by the last route), 11 wires destroyed; 726 nets lost their non-default rule
+    [INFO DRT-0199]   Number of violations = 98.
+
+and after 64 passes (42 minutes) the router ended with 14 shorts on M6, the same nets as before, the three shorts to bank 4's VDD strap among them. Routed again on their own, the nets take the same loops into the banks, so the cause lies in the room under the pin edge, not in the order of the route: the rows stop 1.08 um under the banks (``MACRO_ROWS_HALO_Y``), and the nets jog on M6 in that strip between the dense M5 pins. The ECO's database was not signed off; the sign-off figures above are those of run 6 before it.

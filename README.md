@@ -22,8 +22,8 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 5b |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 19, bank passes | top: `signoff run --only mutants`, bench of 35819b9; bank: its sign-off run after top run 5b |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.83% VDD, 1.48% VSS (M9 bump sites as sources); both levels added 2.18% VDD, 1.99% VSS | bank route run 8 and top run 6 sign-off, `make ir-sum` |
-| Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +0.9 ps at FF, top run 5b) | bank run 8, top runs 5b and 6, `make flat-timing` |
-| DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 5b passed lvs and, on the command's 363 sampled windows, drc; top run 6 fails lvs on three nets shorted to VDD at bank 4's pin edge | bank route run 8, top runs 5b and 6 sign-off |
+| Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +1.5 ps at FF, top run 6) | bank run 8, top run 6, `make flat-timing` |
+| DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 6 passes drc on the command's 363 sampled windows and fails lvs on three nets shorted to VDD at bank 4's pin edge | bank route run 8, top runs 5b and 6 sign-off |
 
 Figures marked as placed rest on placement parasitics and an ideal clock, and the top's on a model of the bank built from its port budgets. The SRAMs have a typical-only timing view, so every figure that crosses an SRAM is an estimate with a 10% derate.
 
@@ -78,8 +78,8 @@ Open, and not signed off:
 
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
 - `cqm_top` (top run 6, runs/cqm_top_route.rst) fails its sign-off run (`SIGNOFF FAIL`, 25 passed; failed: routing, lvs; open: electrical; drc run on its own) on the items in signoff/pending: 14 shorts on M6 at the north banks' pin edges in the router's count, three of them to bank 4's VDD strap, which lvs also finds; one input wire at 456 ps against the 320 ps slew limit (`scan_in[5]`, 147 um from the north edge to its buffer in the spine). Static drop (1.83% VDD, 1.48% VSS) now meets the top's 2%, since the banks' grid has M8 straps of its own; setup and hold pass in every mode and corner, and so do the grid, crossings and the constrained-endpoint check. Top run 5b passed lvs, with six shorts against the abstracts only.
-- The scripted ECO stage (`make top-eco`, doc/integration.rst) is being brought up: it has not yet finished on a database that the sign-off read.
+- The scripted ECO stage (`make top-eco`, doc/integration.rst) runs to its end on top run 6, but routed again the router's 14 shorts are the same 14; its database was not signed off.
 - `make signoff` from a clean clone of 9bf2ce9 rebuilt the bank (sign-off PASS, databases equal to bank route run 8) and the top up to detailed routing (equal to run 5b), and was stopped there to free the cores for top run 6; it has not run to its end.
-- The project's own checks: Vt mix passes (25.7% SLVT overall, top run 6); flat timing with the flow's parasitics passes in func and shift at SS and FF (top run 5b; run 6 in the record), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.18%, VSS 1.99%, top run 6); the top floorplan and scan rules pass on run 5b's placement and fail on the spoilt copy; the shift simulation passes on all 37 chains of run 6's routed netlists.
+- The project's own checks: Vt mix passes (25.7% SLVT overall, top run 6); flat timing with the flow's parasitics passes in func and shift at SS and FF (top run 6: hold +1.5 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.18%, VSS 1.99%, top run 6); the top floorplan and scan rules pass on run 5b's placement and fail on the spoilt copy; the shift simulation passes on all 37 chains of run 6's routed netlists.
 - The top's own cell count (35,168 routed in top run 6, 3,913 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
