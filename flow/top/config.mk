@@ -44,7 +44,9 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/banks.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/spine.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 1.08
+# rows end 2.16 um from the banks, so that nets into bank pins have room to turn below the
+# pin edge (1.08 um left 14 router shorts into the upper banks in top run 6)
+export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 

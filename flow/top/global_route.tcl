@@ -4,6 +4,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
+# The timing repair after global routing may take buffers out, and no slew repair follows
+# it: in top trial 7a it removed one buffer of the scan_en tree, whose other buffer then
+# drove 77 scan-enable pins at 454 ps against 320. Buffers stay in at this stage.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
 # bank edges
 set pin_edges {}
 foreach inst [$block getInsts] {
@@ -18,14 +23,40 @@ foreach inst [$block getInsts] {
 
 # Long spine buses filled the M6 tracks next to the banks' pin edges, so nets into bank
 # pins had no room left to jog and crossed the banks' M6 obstruction (top run 4). M6 is
-# closed in a strip as deep as the rows' halo (MACRO_ROWS_HALO_Y) along each pin edge, which
-# keeps the buses off and leaves M4 there to the jogs.
+# closed in a strip 1.08 um deep along each pin edge, which keeps the buses off there. The
+# rows end deeper than that (MACRO_ROWS_HALO_Y), so that M4, and M6 below the strip, are
+# left to the jogs.
 set depth [ord::microns_to_dbu 1.08]
 foreach edge $pin_edges {
   lassign $edge x0 x1 y side
   set y1 [expr {$y + $side * $depth}]
   odb::dbObstruction_create $block [$tech findRoutingLayer 6] $x0 [expr {min($y, $y1)}] $x1 [expr {max($y, $y1)}]
 }
+
+# The channels between the upper banks have no rows, and the global router ran the north
+# pins' nets down them on M3, the free vertical layer there with the highest resistance:
+# in top runs 5b and 6 all but a few of the 199 nets had 145 to 150 um of M3, and
+# scan_in[5]'s reached 456 ps of slew at SS against 320. M2 and M3 are closed in those
+# channels from the banks' pin edge up, so that the nets go down on M5 or M7.
+set upper {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cqm_bank" || [$inst getOrient] eq "R0"} continue
+  lappend upper [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+}
+set upper [lsort -integer -index 0 $upper]
+set channels 0
+for {set i 1} {$i < [llength $upper]} {incr i} {
+  lassign [lindex $upper [expr {$i - 1}]] - x0 y0
+  lassign [lindex $upper $i] x1
+  foreach level {2 3} {
+    odb::dbObstruction_create $block [$tech findRoutingLayer $level] $x0 $y0 $x1 [$die yMax]
+  }
+  incr channels
+}
+if {$channels != 4} {
+  utl::error FLW 712 "expected four channels between the upper banks, found $channels"
+}
+utl::report "M2 and M3 closed in $channels channels between the upper banks"
 
 # North pins reach the spine on about 145 um of wire, down a channel or over a bank, which
 # the port's driver could not take to the slew limit at minimum spacing (377 and 446 ps at
