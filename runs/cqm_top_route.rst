@@ -403,3 +403,76 @@ ECO on run 6
     [INFO DRT-0199]   Number of violations = 98.
 
 and after 64 passes (42 minutes) the router ended with 14 shorts on M6, the same nets as before, the three shorts to bank 4's VDD strap among them. Routed again on their own, the nets take the same loops into the banks, so the cause lies in the room under the pin edge, not in the order of the route: the rows stop 1.08 um under the banks (``MACRO_ROWS_HALO_Y``), and the nets jog on M6 in that strip between the dense M5 pins. The ECO's database was not signed off; the sign-off figures above are those of run 6 before it.
+
+Run 7: room under the pin edges, north nets off M3
+--------------------------------------------------
+
+Two causes were read from run 6's routed database (``5_route.odb``, each net's wire decoded segment by segment with OpenROAD's Python interface).
+
+The shorts. ``bank_msg_data[238]`` comes up from its flip-flop on M5 at x = 499.740 um and has to reach bank 7's pin at x = 499.452 um. It climbs to M7 at y = 178.256 um, runs 6 um up into the bank, crosses on M6 at y = 184.208 um inside the bank's obstruction, comes back down on M7, and turns on M6 at y = 178.32 um and on M4 at y = 179.436 um into the pin. ``g_bank[4].command_2[16]`` makes the same loop at x = 180.2 to 180.5 um. The strip between the last row (y = 178.47 um) and the pin edge (y = 179.55 um) is 1.08 um deep, M6 is closed in it, and along bank 4 its M4 tracks carry long runs across the spine (``net539`` from x = 98.3 to 216.7 um at y = 179.196 um, ``scan_out[4]``, ``bank_msg_data[155]`` and ``[159]``, each tens of um), while the M6 tracks just below it carry spine buses. The bank's pins are on M5, 24 nm wide and 0.384 um deep, and its abstract covers M1 to M6 over the whole bank, so a pin can only be entered on M5 from below; a net that arrives on another M5 track has to turn in the strip. Run 7 ends the rows 2.16 um short of the pin edge (``MACRO_ROWS_HALO_Y``) and keeps M6 closed in the 1.08 um next to the edge.
+
+The slew. ``scan_in[5]`` ran 146.3 um of its 149.8 um on M3. Of the 199 nets with the north pins' rule, nearly all ran 145 to 150 um down the channels between the upper banks on M3, in run 5b as in run 6: the channels have no rows, so the global router found M3 empty there, and the rule doubles the spacing only from M4 up. Run 7 closes M2 and M3 in the four channels from the banks' pin edge to the north edge (``flow/top/global_route.tcl``). At global route, the north nets' guides above the spine held 2 boxes on M3 (run 6: 76).
+
+Both changes were tried side by side from the same netlist, at rows' halos of 2.16 um (7a, the committed setting) and 3.24 um (7b), each with ``NUM_CORES=7``.
+
+.. list-table:: Top run 7, placement and global route (flow reports)
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+     - 7a, halo 2.16 um
+     - 7b, halo 3.24 um
+   * - Placement: setup at SS, hold at FF (ideal clock)
+     - +40.9, +0.6 ps
+     - +6.4, +0.2 ps
+     - +16.5, +0.6 ps
+   * - Cells after placement, cell area
+     - 29,354, 4,817 um2
+     - 29,611, 4,862 um2
+     - 
+   * - Global route: overflow, usage
+     - 0, 15.3%
+     - 0, 17.7%
+     - 0, 17.6%
+   * - Global route: setup at SS, hold at FF
+     - +22.3, +9.5 ps
+     - +29.0, +9.9 ps
+     - +20.9, +10.0 ps
+   * - Hold buffers added at global route
+     - 
+     - 318
+     - 422
+
+Trial 7a's first global route read the same setup, but 39 slew violations: the timing repair after the route had removed one buffer of the ``scan_en`` tree (``Removed Buffers 1`` in its table), and the buffer before it (``place5501``, BUFx5) then drove 77 scan-enable pins (46 after the clock tree) at 454 ps against 320, with no slew repair after it. ``flow/top/global_route.tcl`` now sets ``SKIP_BUFFER_REMOVAL`` for that stage, and both trials were routed globally again; ``report_check_types -max_slew`` on 7a then listed no pin over the limit at SS or FF (global-route parasitics).
+
+Detailed routing, violations after each pass (``5_2_route.log``)::
+
+    7a: 16306 2644 2025 107 16 15 15 14 14 14 14 14 14 ...
+    7b: 16607 2915 2316 233 43 17 17 12 12 ... 12 (passes 8 to 32)
+
+The deeper strip did not remove the loops. At 7a's 15th pass (``5_route_drc.rpt-15.rpt``) the 14 markers were 7 nets, each shorted on M6 to bank 4, 5 or 6 and to the bank's first VSS strap at y = 183.616 um (``g_bank[4].command_2[33]``, ``net5419``, ``bank_msg_data[213]``, ``bank_cfg_rdata[215]``, ``bank_cfg_rdata[190]``, ``g_bank[6].command_2[46]`` and ``[55]``); 7b's 12 at its 35th report were 6 nets of the same kind, in banks 3, 4 and 6. 7b was stopped in its 32nd pass to free the cores for 7a's sign-off. 7a went on to its 64th pass (2 hours 22 minutes at 7 threads) and fell from 14 to 11 at the 45th, 9, 7 and 5 at the end (``5_route_drc.rpt``)::
+
+    violation type: Short
+        srcs: net:g_bank\[4\].command_2\[33\] inst:u_bank4
+        bbox = (185.9090, 184.1920) - (186.2830, 184.2240) on Layer M6
+
+The five (``g_bank[4].command_2[33]``, ``net5419``, ``g_bank[6].command_2[46]``, ``[55]``, ``bank_cfg_rdata[215]``) cross on M6 at y = 184.13 to 184.22 um, between the bank's straps, so they touch the abstract only. The room under the pin edge is not the whole cause: a net that enters its pin on M5 from below still has to be on that pin's track before the edge, and its neighbours on the same edge leave it no turn. The fix that remains is on the bank's side (pins deep enough to be reached on M4 or M6, with the strip along the pin edge out of the abstract's obstruction), which is a rebuild of the bank.
+
+The final report (``6_final_summary.rpt``, the flow's extraction): setup +48.4 ps at SS, hold +1.2 ps at FF, 35,553 cells (7,547 flip-flops, 1,230 clock buffers, 4,076 hold buffers), 5,501 um2; register clock latency at SS 245.4 to 485.1 ps (mean 450.3), bank pins 275.1 to 308.6 ps. ``scan_in[5]`` now runs 145.1 um on M5 and none on M3 (decoded from ``final.odb``); north nets that still carry 130 to 148 um of M3 (``scan_out[1]``, ``[13]``, ``[15]``, ``scan_in[4]`` among them) carry it outside the closed channels, and pass the slew limit.
+
+Sign-off of run 7
+-----------------
+
+``signoff run signoff/cqm_top.toml --only`` every check but drc ``--record -j 8`` (17 minutes, beside drc), with signoff/pending cut to the router's shorts before the run (the slew row, the lvs row and the supply-short row taken out), printed::
+
+    FAIL  clocks       14 of 16 items passed, 379 s
+            fail slew/func/TT: 66.974 ps (at most 60), g_bank[7].u_message_s14/g_data.data_q[1]$_DFF_P_/CLK; 1 of 7547 pins over
+            fail slew/shift/TT: 66.974 ps (at most 60), g_bank[7].u_message_s14/g_data.data_q[1]$_DFF_P_/CLK; 1 of 7547 pins over
+    PASS  ir           2 of 2 items passed, 599 s
+    OPEN  routing      5 of 6 items passed, 622 s
+            fail rules/Short/M6: 6 in .../routing/violations.txt: bank_cfg_rdata[215] and inst:u_bank6 at 423.696 184.144 um, ... [open: ...]
+    SIGNOFF FAIL cqm_top (not signed off): 26 passed; failed: clocks; open: routing; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+Against run 6: electrical passes (worst slew 301 ps at ``place4435/A`` against 320; run 6: 456 ps on ``scan_in[5]``'s wire), and lvs passes (run 6: three nets shorted to VDD). Static drop VDD 1.78% (12.5 mV at a clock buffer in the spine, x = 179.2 um) and VSS 1.25%; setup +48.4 ps, hold +1.2 ps, 307.3 mW; the record wrote the 26 figures to ``runs/signoff.csv``. The new miss is one register clock pin at TT: its leaf buffer ``clkbuf_leaf_260_clk_root_regs`` (BUFx12 at x = 407.7 um) drives 7 sinks spread from x = 343.9 to 497.1 um, and the pin lies 89 um from it. It was added to signoff/pending after the run; the fix is to split that leaf, by the ECO stage or in the tree step, and neither was run.
+
+The project's own checks on run 7, with bank route run 8: ``make vt-mix`` PASS (SLVT: bank 25.8%, top 24.5%, whole 25.6%); ``make ir-sum`` PASS (VDD 0.344 + 1.782 = 2.126%, VSS 0.508 + 1.246 = 1.754%); ``make flat-timing`` PASS in all four sessions (func at SS: setup +9.3 ps, hold +18.2 ps; func at FF: hold +1.2 ps; shift at SS: setup +222.9 ps; shift at FF: hold +1.2 ps); ``make top-check-floorplan`` PASS on the placement (channels 7.992 um below, 9.960 to 10.008 um above, 37 chains). The drc check (``--only drc -j 6``, started beside the other checks) and the shift simulation on run 7's netlists had not ended when this record was written.

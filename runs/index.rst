@@ -215,6 +215,28 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 14
      - 5,447
      - cqm_top_route.rst
+   * - cqm_top
+     - 7, rows 2.16 um from the pin edges, M2 and M3 closed in the upper channels (trial 7a); sign-off FAIL
+     - 60743d4
+     - GDS, sign-off
+     - +48.4
+     - 0
+     - +1.2
+     - 0
+     - 5
+     - 5,501
+     - cqm_top_route.rst
+   * - cqm_top
+     - 7b, as 7a with rows 3.24 um from the pin edges (stopped)
+     - 60743d4, ``MACRO_ROWS_HALO_Y=3.24``
+     - detailed route, 32 of 64 passes
+     - +20.9
+     - 0
+     - +10.0
+     - 0
+     - 12
+     - 
+     - cqm_top_route.rst
    * - cqm_bank
      - ``make signoff`` from a clean clone; sign-off PASS, databases equal to route run 8
      - 9bf2ce9

@@ -2,7 +2,7 @@
 
 Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. The design is not signed off yet: `cqm_bank` is routed and passes its full sign-off run (SIGNOFF PASS, bank route run 8); `cqm_top` is routed to GDS against the bank's views (top run 6) with 14 shorts left at the north banks' pin edges, three of them to VDD, and its sign-off run has not passed.
 
-![cqm_top after detailed routing, top run 6](runs/pictures/cqm_top_route.png)
+![cqm_top after detailed routing, top run 7](runs/pictures/cqm_top_route.png)
 
 The eight banks stand above and below the spine, which holds the ingress, the concentrators, the spine registers and the register block. The southeast notch belongs to the transmit block.
 
@@ -14,16 +14,16 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | Throughput, spread over banks | 8.0 credits per cycle | 8.0 | bench `test=workload`, commit 0aae801 |
 | Throughput, one hot bank | 4.0 credits per cycle | 4.0 | bench `test=workload`, commit 0aae801 |
 | Core clock, bank routed | 941 ps | setup +9.3 ps at SS, hold +7.5 ps at FF, sign-off with extracted parasitics | `signoff run signoff/cqm_bank.toml --record`, bank route run 8, a211612 |
-| Core clock, top routed | 941 ps | setup and hold met in sign-off's slack check, every mode at SS, TT and FF with extracted parasitics (setup +55.4 ps, hold +1.5 ps); flow's final report the same | `signoff run signoff/cqm_top.toml --record`, top run 6, 9b771b0, runs/cqm_top_route.rst |
+| Core clock, top routed | 941 ps | setup and hold met in sign-off's slack check, every mode at SS, TT and FF with extracted parasitics (setup +48.4 ps, hold +1.2 ps); flow's final report the same; one register clock pin at 67 ps against the 60 ps clock slew limit at TT | `signoff run signoff/cqm_top.toml --record`, top run 7, 60743d4, runs/cqm_top_route.rst |
 | Cells per bank | about 22,000 | 21,754 after synthesis, 21,297 placed | runs/cqm_bank_depth.rst |
 | Top's own cells | about 16,000 | 29,691 placed | top placement run 9 |
-| SLVT share | at most 28% | bank 25.8%, top 24.8%, whole design 25.7% (routed) | `make vt-mix` on bank route run 8 and top run 6 |
+| SLVT share | at most 28% | bank 25.8%, top 24.5%, whole design 25.6% (routed) | `make vt-mix` on bank route run 8 and top run 7 |
 | Bank utilization | 52% at the routed stage | 52.0% routed (die 100.44 x 145.26 um, 14,590 um2) | bank route runs 7 and 8, runs/cqm_bank_route.rst |
-| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 5b |
+| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 7 |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 19, bank passes | top: `signoff run --only mutants`, bench of 35819b9; bank: its sign-off run after top run 5b |
-| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.83% VDD, 1.48% VSS (M9 bump sites as sources); both levels added 2.18% VDD, 1.99% VSS | bank route run 8 and top run 6 sign-off, `make ir-sum` |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.78% VDD, 1.25% VSS (M9 bump sites as sources); both levels added 2.13% VDD, 1.75% VSS | bank route run 8 and top run 7 sign-off, `make ir-sum` |
 | Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +1.5 ps at FF, top run 6) | bank run 8, top run 6, `make flat-timing` |
-| DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 6 passes drc on the command's 363 sampled windows and fails lvs on three nets shorted to VDD at bank 4's pin edge | bank route run 8, top runs 5b and 6 sign-off |
+| DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 7 passes lvs (its drc run had not ended when this was written; run 6 passed drc on the 363 sampled windows); the router leaves 5 shorts on M6 against the banks' abstracts (sign-off's routing check counts 6) | bank route run 8, top run 7 sign-off |
 
 Figures marked as placed rest on placement parasitics and an ideal clock, and the top's on a model of the bank built from its port budgets. The SRAMs have a typical-only timing view, so every figure that crosses an SRAM is an estimate with a 10% derate.
 
@@ -77,9 +77,10 @@ Done: the specification, interface and design review (doc/), the RTL of both lev
 Open, and not signed off:
 
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
-- `cqm_top` (top run 6, runs/cqm_top_route.rst) fails its sign-off run (`SIGNOFF FAIL`, 25 passed; failed: routing, lvs; open: electrical; drc run on its own) on the items in signoff/pending: 14 shorts on M6 at the north banks' pin edges in the router's count, three of them to bank 4's VDD strap, which lvs also finds; one input wire at 456 ps against the 320 ps slew limit (`scan_in[5]`, 147 um from the north edge to its buffer in the spine). Static drop (1.83% VDD, 1.48% VSS) now meets the top's 2%, since the banks' grid has M8 straps of its own; setup and hold pass in every mode and corner, and so do the grid, crossings and the constrained-endpoint check. Top run 5b passed lvs, with six shorts against the abstracts only.
-- The scripted ECO stage (`make top-eco`, doc/integration.rst) runs to its end on top run 6, but routed again the router's 14 shorts are the same 14; its database was not signed off.
+- `cqm_top` (top run 7, runs/cqm_top_route.rst) fails its sign-off run (`SIGNOFF FAIL`, 26 passed; failed: clocks; open: routing; drc run on its own) on the items in signoff/pending: 5 shorts on M6 in the router's count (6 in sign-off's) where top nets turn over the banks' abstracts at the north pin edges, and one register clock pin at 67 ps against the 60 ps clock slew limit at TT, at the far end of a leaf net that spans 153 um. lvs passes (run 6 had three nets shorted to VDD), and so does electrical (run 6: 456 ps on `scan_in[5]`, now routed on M5 since M2 and M3 are closed in the upper channels); setup +48.4 ps, hold +1.2 ps, static drop 1.78% VDD and 1.25% VSS.
+- The committed flow builds top run 7. Ending the rows 2.16 um short of the pin edges (1.08 before) took the router's shorts from 14 to 5 and off the banks' supply straps, but did not remove them; 3.24 um (trial 7b) had 12 after 32 passes and was stopped. The remaining fix is on the bank's side: pins reachable on M4 or M6, with the strip along the pin edge out of the abstract's obstruction.
+- The scripted ECO stage (`make top-eco`, doc/integration.rst) ran to its end on top run 6, but routed again the router's 14 shorts were the same 14; its database was not signed off, and it was not run on top run 7.
 - `make signoff` from a clean clone of 9bf2ce9 rebuilt the bank (sign-off PASS, databases equal to bank route run 8) and the top up to detailed routing (equal to run 5b), and was stopped there to free the cores for top run 6; it has not run to its end.
-- The project's own checks: Vt mix passes (25.7% SLVT overall, top run 6); flat timing with the flow's parasitics passes in func and shift at SS and FF (top run 6: hold +1.5 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.18%, VSS 1.99%, top run 6); the top floorplan and scan rules pass on run 5b's placement and fail on the spoilt copy; the shift simulation passes on all 37 chains of run 6's routed netlists.
+- The project's own checks on top run 7 and bank route run 8: Vt mix passes (25.6% SLVT overall); flat timing with the flow's parasitics passes in func and shift at SS and FF (setup +9.3 ps at SS, inside a bank; hold +1.2 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.13%, VSS 1.75%); the top floorplan and scan rules pass on run 7's placement and fail on the spoilt copy (run 5b); the shift simulation passed on all 37 chains of run 6's routed netlists and had not ended on run 7's when this was written.
 - The top's own cell count (35,168 routed in top run 6, 3,913 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
