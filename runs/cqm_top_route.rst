@@ -475,4 +475,4 @@ Sign-off of run 7
 
 Against run 6: electrical passes (worst slew 301 ps at ``place4435/A`` against 320; run 6: 456 ps on ``scan_in[5]``'s wire), and lvs passes (run 6: three nets shorted to VDD). Static drop VDD 1.78% (12.5 mV at a clock buffer in the spine, x = 179.2 um) and VSS 1.25%; setup +48.4 ps, hold +1.2 ps, 307.3 mW; the record wrote the 26 figures to ``runs/signoff.csv``. The new miss is one register clock pin at TT: its leaf buffer ``clkbuf_leaf_260_clk_root_regs`` (BUFx12 at x = 407.7 um) drives 7 sinks spread from x = 343.9 to 497.1 um, and the pin lies 89 um from it. It was added to signoff/pending after the run; the fix is to split that leaf, by the ECO stage or in the tree step, and neither was run.
 
-The project's own checks on run 7, with bank route run 8: ``make vt-mix`` PASS (SLVT: bank 25.8%, top 24.5%, whole 25.6%); ``make ir-sum`` PASS (VDD 0.344 + 1.782 = 2.126%, VSS 0.508 + 1.246 = 1.754%); ``make flat-timing`` PASS in all four sessions (func at SS: setup +9.3 ps, hold +18.2 ps; func at FF: hold +1.2 ps; shift at SS: setup +222.9 ps; shift at FF: hold +1.2 ps); ``make top-check-floorplan`` PASS on the placement (channels 7.992 um below, 9.960 to 10.008 um above, 37 chains). The drc check (``--only drc -j 6``, started beside the other checks) and the shift simulation on run 7's netlists had not ended when this record was written.
+The project's own checks on run 7, with bank route run 8: ``make vt-mix`` PASS (SLVT: bank 25.8%, top 24.5%, whole 25.6%); ``make ir-sum`` PASS (VDD 0.344 + 1.782 = 2.126%, VSS 0.508 + 1.246 = 1.754%); ``make flat-timing`` PASS in all four sessions (func at SS: setup +9.3 ps, hold +18.2 ps; func at FF: hold +1.2 ps; shift at SS: setup +222.9 ps; shift at FF: hold +1.2 ps); ``make top-check-floorplan`` PASS on the placement (channels 7.992 um below, 9.960 to 10.008 um above, 37 chains). The drc check, run on its own (``--only drc -j 6``, 41 minutes beside the other checks, 363 of the die's 1,815 windows), passed (``PASS drc 3 of 3 items``); 83,336 markers in 19 rules that stock blocks also break are not judged. ``make scan-shift-top`` on run 7's routed netlists: ``PASS scan_shift: every flip-flop of cqm_top shifts on one of 37 chains``.
