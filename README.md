@@ -1,6 +1,6 @@
 # Kokand-CQM
 
-Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. The design is not signed off yet: `cqm_bank` is routed and passes its full sign-off run (SIGNOFF PASS, bank route run 8); `cqm_top` is routed to GDS against the bank's views (top run 6) with 14 shorts left at the north banks' pin edges, three of them to VDD, and its sign-off run has not passed.
+Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. The design is not signed off yet: `cqm_bank` is routed and passes its full sign-off run (SIGNOFF PASS, bank route run 8); `cqm_top` is routed to GDS against the bank's views (top run 7) with 5 shorts left against the banks' abstracts at the north pin edges and one register clock pin over the clock slew limit at TT, and its sign-off run has not passed.
 
 ![cqm_top after detailed routing, top run 7](runs/pictures/cqm_top_route.png)
 
@@ -22,7 +22,7 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 7 |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 19, bank passes | top: `signoff run --only mutants`, bench of 35819b9; bank: its sign-off run after top run 5b |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.78% VDD, 1.25% VSS (M9 bump sites as sources); both levels added 2.13% VDD, 1.75% VSS | bank route run 8 and top run 7 sign-off, `make ir-sum` |
-| Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +1.5 ps at FF, top run 6) | bank run 8, top run 6, `make flat-timing` |
+| Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +1.2 ps at FF, top run 7) | bank run 8, top run 7, `make flat-timing` |
 | DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 7 passes lvs and drc on the command's 363 sampled windows; the router leaves 5 shorts on M6 against the banks' abstracts (sign-off's routing check counts 6) | bank route run 8, top run 7 sign-off |
 
 Figures marked as placed rest on placement parasitics and an ideal clock, and the top's on a model of the bank built from its port budgets. The SRAMs have a typical-only timing view, so every figure that crosses an SRAM is an estimate with a 10% derate.
@@ -82,5 +82,5 @@ Open, and not signed off:
 - The scripted ECO stage (`make top-eco`, doc/integration.rst) ran to its end on top run 6, but routed again the router's 14 shorts were the same 14; its database was not signed off, and it was not run on top run 7.
 - `make signoff` from a clean clone of 9bf2ce9 rebuilt the bank (sign-off PASS, databases equal to bank route run 8) and the top up to detailed routing (equal to run 5b), and was stopped there to free the cores for top run 6; it has not run to its end.
 - The project's own checks on top run 7 and bank route run 8: Vt mix passes (25.6% SLVT overall); flat timing with the flow's parasitics passes in func and shift at SS and FF (setup +9.3 ps at SS, inside a bank; hold +1.2 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.13%, VSS 1.75%); the top floorplan and scan rules pass on run 7's placement and fail on the spoilt copy (run 5b); the shift simulation passes on all 37 chains of run 7's routed netlists.
-- The top's own cell count (35,168 routed in top run 6, 3,913 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
+- The top's own cell count (35,553 routed in top run 7, 4,076 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
