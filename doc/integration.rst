@@ -65,7 +65,7 @@ Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um
      - x from 318.744 to 327, y from 0 to 145.26
      - egress registers of banks 0 to 2, beside their pins
 
-Signals are routed on M1 to M7 and cross a bank only on M7. M8 and M9 carry the supply only, in straps of 1.6 um on a 10.8 um pitch for each rail. The M9 straps reach the banks' M6 supply straps through stacked vias of three by three cuts, so that no point of a bank strap is more than 5.4 um from a via stack of its rail. Over each bank, M8 straps of the bank's own grid (1.6 um, each rail every 10.8 um) join every M9 strap, in the gaps between the bank's M6 supply pairs, so that the stacks pass between them; without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing. The stacked vias from the M5 straps to M8 have four rows of cuts. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
+Signals are routed on M1 to M7 and cross a bank only on M7, except in one strip. The bank's abstract covers M1 to M6 over the whole bank but leaves M6 open in the 1.152 um (18 M6 tracks) next to its pin edge, where the bank has no M6 shape within the minimum spacing; there a top net that reaches the edge on another M5 track than its pin's turns on M6 onto the pin. ``make bank-views`` cuts the abstract's M6 obstruction back only after ``flow/bank/pin_strip.py`` has found the strip empty in the routed bank, and fails otherwise (``make bank-pin-strip-bad`` shows it failing on a strip of 1.3 um, which takes in the bank's topmost M6 wire). M8 and M9 carry the supply only, in straps of 1.6 um on a 10.8 um pitch for each rail. The M9 straps reach the banks' M6 supply straps through stacked vias of three by three cuts, so that no point of a bank strap is more than 5.4 um from a via stack of its rail. Over each bank, M8 straps of the bank's own grid (1.6 um, each rail every 10.8 um) join every M9 strap, in the gaps between the bank's M6 supply pairs, so that the stacks pass between them; without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing. The stacked vias from the M5 straps to M8 have four rows of cuts. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
 Nets to the north pins have a rule of twice the spacing on M4 to M7, which removes most of their coupling over the 145 um to the spine; twice the width was tried and dropped, because the router could not bring its vias within the layers' rectangle-only rule. The channels between the upper banks have no rows, and M2 and M3 are closed in them from the banks' pin edge up, so that those nets go down on M5 or M7 rather than on M3, whose resistance took ``scan_in[5]`` over the slew limit in top run 6. Along the pin edge of each bank the rows end 2.16 um short of the bank, and M6 is closed in the 1.08 um next to the edge, so that spine buses keep off the tracks where nets into bank pins turn (``flow/top/global_route.tcl``). The ``clk`` pin's net is guided on M7 straight down over bank 5 (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5.
 

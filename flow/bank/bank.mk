@@ -9,7 +9,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 .PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank-views bank-outline \
-  bank-early bank-check-floorplan bank-check-floorplan-bad bank-picture bank-route-picture
+  bank-early bank-check-floorplan bank-check-floorplan-bad bank-pin-strip-bad bank-picture bank-route-picture
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -42,7 +42,24 @@ bank-views: $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(BANK_ORFS) run RUN_SCRIPT=flow/bank/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
+	STRIP_ODB=$(BANK_RESULTS)/6_final.odb STRIP_LEF=$(BANK_RESULTS)/cqm_bank.lef STRIP_LAYER=M6 \
+	  STRIP_DEPTH_UM=$(BANK_PIN_STRIP_UM) openroad -python -no_init -exit flow/bank/pin_strip.py \
+	  2>&1 | tee $(BANK_WORK)/pin_strip.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/cqm_bank.gds
+
+# The abstract leaves M6 open in a strip of 18 M6 tracks along the pin edge, where the top's
+# nets turn onto the pins (top run 7 left 5 shorts where the obstruction reached the edge).
+# The check that opens it must fail on a strip deep enough to take in the bank's own
+# topmost M6 wire (msg_data[3] at y = 144.032 um in bank run 8).
+BANK_PIN_STRIP_UM = 1.152
+
+bank-pin-strip-bad: $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/cqm_bank.lef
+	cp $(BANK_RESULTS)/cqm_bank.lef $(BANK_WORK)/pin_strip_bad.lef
+	STRIP_ODB=$(BANK_RESULTS)/6_final.odb STRIP_LEF=$(BANK_WORK)/pin_strip_bad.lef STRIP_LAYER=M6 \
+	  STRIP_DEPTH_UM=1.3 openroad -python -no_init -exit flow/bank/pin_strip.py \
+	  > $(BANK_WORK)/pin_strip_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL pin strip: .* M6 shapes of the bank reach into the strip" $(BANK_WORK)/pin_strip_bad.log
+	cmp -s $(BANK_RESULTS)/cqm_bank.lef $(BANK_WORK)/pin_strip_bad.lef || { echo "abstract changed on a failed check"; exit 1; }
 
 # the outline at which cells, taps and macros of the routed bank fill 52% of the core
 bank-outline: $(BANK_RESULTS)/6_final.odb

@@ -153,6 +153,9 @@ dict for {bank_name tap} $taps {
     $pin_name [expr {[bank_arrival $pin_name] * 1e12}] [expr {$target * 1e12}] $added]
 }
 
+source [file join [file dirname [info script]] leaf_split.tcl]
+estimate_parasitics -placement
+
 # the buffers were placed where they belong in the tree, and legalized only now
 detailed_placement
 source $::env(COMMON_FLOW_DIR)/post_cts_constraints.tcl

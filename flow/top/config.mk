@@ -84,6 +84,8 @@ export CTS_DETACH_MASTERS = cqm_bank
 export CTS_ROOT_BUF = BUFx24_ASAP7_75t_SL
 export CTS_TAP_STAGES = 4
 export CTS_BALANCE_TOLERANCE_PS = 10
+# a leaf buffer whose farthest flip-flop lies further than this is split in two (clock_trunk.tcl)
+export CTS_LEAF_REACH_UM = 50
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 20
 # the flow repairs slew to 20% under the limit: a credit spine output toward bank 7 read
