@@ -102,6 +102,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_pin_guide.tcl
 # eco makes, since every other net keeps its extracted parasitics
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
+# hold by threshold-voltage swaps first, which need no route (flow/top/eco_vt_swap.tcl)
+export ECO_VT_SWAP = 1
 
 # final report: the static drop is analysed by the sign-off from the bump sites, so the
 # flow's own analysis, fed from every top strap, is left out

@@ -66,6 +66,44 @@ foreach net [$block getNets] {
   dict set terminals [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# Hold first by threshold-voltage swaps, which keep every cell in place and every wire
+# valid (flow/top/eco_vt_swap.tcl). Swapped cells do not count as changed below.
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] && [env_var_exists_and_non_empty ECO_VT_SWAP]} {
+  source $eco_dir/eco_vt_swap.tcl
+  set swaps [vt_swap_hold $::env(ECO_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN)]
+  utl::report "eco: $swaps cells swapped to a slower threshold voltage"
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  report_step "threshold-voltage swaps made"
+  report_eco_timing "after the swaps"
+}
+
+# The database is written as it stands, fillers and wires untouched, when no hold slack is
+# negative and every pin's slew and capacitance is under the repair's margin. The hold
+# margin covers the estimated parasitics of nets that a repair makes; a swap makes none,
+# and every net keeps its extracted parasitics, so the test here is against zero. No
+# fanout limit is set, and the fanout count is not read (it crashes the timer without one).
+proc within_margin {slack limit margin} {
+  return [expr {$limit <= 0 || $slack >= $limit * $margin / 100.0}]
+}
+set clean 1
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  set clean [expr {[within_margin [sta::max_slew_check_slack] [sta::max_slew_check_limit] $::env(ECO_SLEW_MARGIN)]
+    && [within_margin [sta::max_capacitance_check_slack] [sta::max_capacitance_check_limit] $::env(ECO_SLEW_MARGIN)]}]
+}
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] && [llength [hold_endpoints 0]]} {
+  set clean 0
+}
+utl::report "eco: [llength [hold_endpoints 0]] hold endpoints under 0 ps, [llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]] under the margin"
+if {$clean} {
+  utl::report "eco: no repair left that needs a cell added or moved; no route"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  report_step done
+  exit
+}
+
 log_cmd remove_fillers
 
 # slew, capacitance and fanout on the extracted parasitics; only outright violations are
