@@ -72,7 +72,7 @@ Nets to the north pins have a rule of twice the spacing on M4 to M7, which remov
 Clock tree
 ----------
 
-The ``clk`` pin stands at the middle of the north edge, over bank 5. Its wire crosses the bank on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). The tree builder grows the register tree from that buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``).
+The ``clk`` pin stands at the middle of the north edge, over bank 5. Its wire crosses the bank on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). The tree builder grows the register tree from that buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``): top run 7 had one leaf at 90.6 um, whose far clock pin read 67 ps against the 60 ps limit at TT, and top run 8's tree needed no split (46.1 um).
 
 A bank's flip-flops are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS. The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of that range, 164.5 ps. A bank that arrives early gets buffers in series before its pin. The register tree would be delayed at its root if the banks arrived late on average. ``reg_clk`` has its own small tree from its pin.
 
@@ -99,6 +99,8 @@ ECO after routing
 
 ``make top-eco`` (``flow/top/eco.tcl``) makes the top's last repairs on the finished database. It reads the filled database of the route with both corners and the extracted parasitics of the final report, and then:
 
+- with ``ECO_VT_SWAP`` set, first repairs hold by threshold-voltage swaps (``flow/top/eco_vt_swap.tcl``): each cell on the worst hold path of an endpoint under ``ECO_HOLD_MARGIN``, the launching flip-flop included and the capturing one not, is tried one step slower (SLVT to LVT, LVT to RVT) where the slower cell has the same outline and pin shapes, and the swap is kept where the endpoint's hold grows and setup on the cell's output stays at or above the flow's setup margin of 20 ps. No cell moves and no wire changes;
+- writes the database as it stands, with no route, when no hold slack is negative and every pin's slew and capacitance lie within the repair's margin; otherwise goes on with the steps below;
 - repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
 - repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
 - places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved and the nets that the route left with violations (the shorts at the bank pins), on new guides; the ``clk`` pin's net, if it is among them, gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
@@ -108,7 +110,7 @@ An empty ``ECO_SLEW_MARGIN`` or ``ECO_HOLD_MARGIN`` leaves that repair out. Only
 
 The nets that the last route left with violations lose their wires, since the router, ripping them up itself, finds their pins without an access point (``DRT-1231``) and stops. The nets with a non-default rule (the roots of the gated clock trees and the north pin nets) keep their wires and lose the rule: read back from the database, the rule's spacing applies to their pin access on M1 and M2 as well, which gave about 1,650 violations against the rails that the router could not clear (top run 4). Routing those 704 nets afresh, as a first version of the stage did, made most of its work: on top run 5b the router's first pass left 1,419 violations and took 85 minutes, and the trial was stopped in the second. Their wires were routed to the rule, and the sign-off holds every net to the LEF's spacing.
 
-The stage has not yet removed a violation. On top run 6 it routed the 11 nets of the route's 14 shorts again (42 minutes at 6 threads), and the router ended with the same 14 shorts (runs/cqm_top_route.rst).
+On top run 6 the stage routed the 11 nets of the route's 14 shorts again (42 minutes at 6 threads), and the router ended with the same 14 shorts. On top run 8 its buffering repair of hold added 14 cells, and the incremental router stopped on a neighbouring flip-flop's pin without an access point (``DRT-1231``); the swaps then took hold at FF from -3.8 to +4.5 ps with 14 flip-flops moved from LVT to RVT, and the stage wrote the database without a route (runs/cqm_top_route.rst). The buffering and rerouting steps have not yet finished on any database.
 
 Pins
 ----

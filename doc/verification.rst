@@ -71,3 +71,7 @@ The project's own checks are in ``flow/checks.mk``. Each has a spoilt input unde
      - outline, utilization (the top's over the L's own core area, printed only, since the specification sets no figure for the top), pin edges, macro places and orientation, channels between banks at most 12 um, routing and supply layers, and the scan chains of each clock domain; the spoilt floorplans are ``tests/cases/bank_floorplan_bad.tcl`` and ``tests/cases/top_floorplan_bad.tcl``
    * - ``scan-shift-top``
      - the top's 37 chains, through the banks' own, flushed on the stitched netlists of both levels
+   * - ``bank-views`` (``flow/bank/pin_strip.py``), ``bank-pin-strip-bad``
+     - before the abstract's M6 obstruction is cut back by 1.152 um along the pin edge, no M6 shape of the routed bank (wire, via, strap, cell or pin) may lie within the minimum spacing of that strip; the spoilt input is a 1.3 um strip, which the bank's topmost M6 wire enters, and the abstract must stay as written
+   * - ``top-leaf-split-test`` (``tests/leaf_split.tcl``)
+     - the clock tree's leaf split run again on the built tree at 30 um: it must split at least one leaf and leave no flip-flop farther than 30 um from its leaf buffer; at the flow's own 50 um on run 8's tree it finds nothing to split and fails

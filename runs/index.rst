@@ -237,6 +237,17 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 12
      - 
      - cqm_top_route.rst
+   * - cqm_top
+     - 8, M6 open along the banks' pin edges in the abstract, leaf split at 50 um, hold by Vt swap in the ECO stage; sign-off PASS
+     - 95d913e, 57d6e30
+     - GDS, ECO, sign-off
+     - +58.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,441
+     - cqm_top_route.rst
    * - cqm_bank
      - ``make signoff`` from a clean clone; sign-off PASS, databases equal to route run 8
      - 9bf2ce9

@@ -35,7 +35,7 @@ step bank_views make NUM_CORES=$cores bank-views || finish
 step bank_signoff signoff run signoff/cqm_bank.toml -j $cores
 
 # top: built against the bank's views, then signed off
-step top_build make NUM_CORES=$cores top-place top-cts top-grt top-route top-final || finish
+step top_build make NUM_CORES=$cores top-place top-cts top-grt top-route top-final top-eco || finish
 step top_signoff signoff run signoff/cqm_top.toml -j $cores
 
 # the project's own checks on the routed databases and the sign-off outputs
@@ -46,4 +46,6 @@ step x_after_reset make x-after-reset
 step ir_sum make ir-sum
 step flat_timing make flat-timing
 step floorplan make top-check-floorplan bank-check-floorplan
+step pin_strip make bank-pin-strip-bad
+step leaf_split make top-leaf-split-test
 finish

@@ -4,9 +4,14 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/cqm_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/cqm_top/base
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The top's stages run at a thread count of their own, pinned to the 14 threads of top run 8,
+# so that a rebuild repeats its settings; whether the threaded steps (global placement,
+# detailed routing) give other results at another count has not been measured.
+TOP_NUM_CORES ?= 14
+
 # the platform overwrites DONT_USE_CELLS, so it is given on the command line
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-pin-order top-picture top-early \

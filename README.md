@@ -1,8 +1,8 @@
 # Kokand-CQM
 
-Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. The design is not signed off yet: `cqm_bank` is routed and passes its full sign-off run (SIGNOFF PASS, bank route run 8); `cqm_top` is routed to GDS against the bank's views (top run 7) with 5 shorts left against the banks' abstracts at the north pin edges and one register clock pin over the clock slew limit at TT, and its sign-off run has not passed.
+Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. Both levels pass their full sign-off runs: `cqm_bank` (SIGNOFF PASS, bank route run 8) and `cqm_top`, routed to GDS against the bank's views (SIGNOFF PASS, top run 8, 29 checks passed). The sign-off's drc runs its deck on a sample of windows (363 of the top's 1,815), and the clean-checkout rebuild (`make signoff`) has not yet run to its end on the current flow.
 
-![cqm_top after detailed routing, top run 7](runs/pictures/cqm_top_route.png)
+![cqm_top after detailed routing, top run 8](runs/pictures/cqm_top_route.png)
 
 The eight banks stand above and below the spine, which holds the ingress, the concentrators, the spine registers and the register block. The southeast notch belongs to the transmit block.
 
@@ -14,16 +14,16 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | Throughput, spread over banks | 8.0 credits per cycle | 8.0 | bench `test=workload`, commit 0aae801 |
 | Throughput, one hot bank | 4.0 credits per cycle | 4.0 | bench `test=workload`, commit 0aae801 |
 | Core clock, bank routed | 941 ps | setup +9.3 ps at SS, hold +7.5 ps at FF, sign-off with extracted parasitics | `signoff run signoff/cqm_bank.toml --record`, bank route run 8, a211612 |
-| Core clock, top routed | 941 ps | setup and hold met in sign-off's slack check, every mode at SS, TT and FF with extracted parasitics (setup +48.4 ps, hold +1.2 ps); flow's final report the same; one register clock pin at 67 ps against the 60 ps clock slew limit at TT | `signoff run signoff/cqm_top.toml --record`, top run 7, 60743d4, runs/cqm_top_route.rst |
+| Core clock, top routed | 941 ps | setup and hold met in sign-off's slack check, every mode at SS, TT and FF with extracted parasitics (setup +58.4 ps, hold +4.5 ps); flow's final report the same; clock slew 33.1 ps at TT against 60 | `signoff run signoff/cqm_top.toml --record`, top run 8, 95d913e and 57d6e30, runs/cqm_top_route.rst |
 | Cells per bank | about 22,000 | 21,754 after synthesis, 21,297 placed | runs/cqm_bank_depth.rst |
-| Top's own cells | about 16,000 | 29,691 placed | top placement run 9 |
-| SLVT share | at most 28% | bank 25.8%, top 24.5%, whole design 25.6% (routed) | `make vt-mix` on bank route run 8 and top run 7 |
+| Top's own cells | about 16,000 | 29,691 placed (top placement run 9); 35,078 routed, 3,731 of them hold buffers (top run 8) | top placement run 9, top run 8 |
+| SLVT share | at most 28% | bank 25.8%, top 24.8%, whole design 25.7% (routed) | `make vt-mix` on bank route run 8 and top run 8 |
 | Bank utilization | 52% at the routed stage | 52.0% routed (die 100.44 x 145.26 um, 14,590 um2) | bank route runs 7 and 8, runs/cqm_bank_route.rst |
-| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 7 |
+| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 8 |
 | Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 19, bank passes | top: `signoff run --only mutants`, bench of 35819b9; bank: its sign-off run after top run 5b |
-| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.78% VDD, 1.25% VSS (M9 bump sites as sources); both levels added 2.13% VDD, 1.75% VSS | bank route run 8 and top run 7 sign-off, `make ir-sum` |
-| Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (hold +1.2 ps at FF, top run 7) | bank run 8, top run 7, `make flat-timing` |
-| DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 7 passes lvs and drc on the command's 363 sampled windows; the router leaves 5 shorts on M6 against the banks' abstracts (sign-off's routing check counts 6) | bank route run 8, top run 7 sign-off |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.67% VDD, 1.33% VSS (M9 bump sites as sources); both levels added 2.01% VDD, 1.84% VSS | bank route run 8 and top run 8 sign-off, `make ir-sum` |
+| Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (setup +9.3 ps at SS, hold +4.5 ps at FF, top run 8) | bank run 8, top run 8, `make flat-timing` |
+| DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 8 passes lvs, routing and drc on the command's 363 sampled windows; its detailed route ended with no violation | bank route run 8, top run 8 sign-off |
 
 Figures marked as placed rest on placement parasitics and an ideal clock, and the top's on a model of the bank built from its port budgets. The SRAMs have a typical-only timing view, so every figure that crosses an SRAM is an estimate with a 10% derate.
 
@@ -43,9 +43,10 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 |---|---|
 | `make bench` | the top-level bench through `signoff` |
 | `make bank-synth`, `bank-floorplan`, `bank-place` | the bank's flow stages, in build/cqm_bank |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, in build/flow_top and build/cqm_top |
-| `make top-eco` | the top's slew and hold repair and the reroute of the route's leftover violations on the finished database (flow variant `eco` in build/flow_top), its final report and GDS, copied over build/cqm_top/final.*; it has not finished on any database yet (doc/integration.rst) |
-| `make bank-cts` to `bank-final`, `bank-views` | the bank's back end, its abstract, GDS and one Liberty view a corner |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, in build/flow_top and build/cqm_top, at `TOP_NUM_CORES` threads (14, as top run 8) |
+| `make top-eco` | the top's last repairs on the finished database (flow variant `eco` in build/flow_top): hold by threshold-voltage swaps, written without a route when nothing else is left (top run 8), else slew and hold repair by buffering and a reroute, which has not finished on any database yet; its final report and GDS are copied over build/cqm_top/final.* (doc/integration.rst) |
+| `make bank-cts` to `bank-final`, `bank-views` | the bank's back end, its abstract (M6 open in the 1.152 um along the pin edge, after a check of the routed bank), GDS and one Liberty view a corner |
+| `make bank-pin-strip-bad`, `top-leaf-split-test` | the abstract's strip check on a strip that the bank's own M6 enters (must fail), and the clock tree's leaf split run again on the built tree at 30 um |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each and the project's own checks (hours; outside CI) |
 | `make bank-early`, `top-early` | `signoff run --early` on the placed database or netlist |
 | `make bank-check-floorplan`, `top-check-floorplan`, `bank-check-placed` | the project's floorplan and placement rules, and their failing cases |
@@ -72,15 +73,14 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 
 ## Status
 
-Done: the specification, interface and design review (doc/), the RTL of both levels with the coalescing-buffer depth set to 46 from the cell counts, the bench with the workload figures and both mutant bars met, coverage in CI, the routed and signed-off bank with its abstract, GDS and Liberty views, and the top routed to GDS against them with the plan's clock trunk.
+Done: the specification, interface and design review (doc/), the RTL of both levels with the coalescing-buffer depth set to 46 from the cell counts, the bench with the workload figures and both mutant bars met, coverage in CI, the routed and signed-off bank with its abstract, GDS and Liberty views, and the top routed to GDS against them with the plan's clock trunk and signed off (top run 8).
 
-Open, and not signed off:
+Signed off, and open items:
 
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
-- `cqm_top` (top run 7, runs/cqm_top_route.rst) fails its sign-off run (`SIGNOFF FAIL`, 26 passed; failed: clocks; open: routing; drc run on its own) on the items in signoff/pending: 5 shorts on M6 in the router's count (6 in sign-off's) where top nets turn over the banks' abstracts at the north pin edges, and one register clock pin at 67 ps against the 60 ps clock slew limit at TT, at the far end of a leaf net that spans 153 um. lvs passes (run 6 had three nets shorted to VDD), and so does electrical (run 6: 456 ps on `scan_in[5]`, now routed on M5 since M2 and M3 are closed in the upper channels); setup +48.4 ps, hold +1.2 ps, static drop 1.78% VDD and 1.25% VSS.
-- The committed flow builds top run 7. Ending the rows 2.16 um short of the pin edges (1.08 before) took the router's shorts from 14 to 5 and off the banks' supply straps, but did not remove them; 3.24 um (trial 7b) had 12 after 32 passes and was stopped. The remaining fix is on the bank's side: pins reachable on M4 or M6, with the strip along the pin edge out of the abstract's obstruction.
-- The scripted ECO stage (`make top-eco`, doc/integration.rst) ran to its end on top run 6, but routed again the router's 14 shorts were the same 14; its database was not signed off, and it was not run on top run 7.
-- `make signoff` from a clean clone of 9bf2ce9 rebuilt the bank (sign-off PASS, databases equal to bank route run 8) and the top up to detailed routing (equal to run 5b), and was stopped there to free the cores for top run 6; it has not run to its end.
-- The project's own checks on top run 7 and bank route run 8: Vt mix passes (25.6% SLVT overall); flat timing with the flow's parasitics passes in func and shift at SS and FF (setup +9.3 ps at SS, inside a bank; hold +1.2 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.13%, VSS 1.75%); the top floorplan and scan rules pass on run 7's placement and fail on the spoilt copy (run 5b); the shift simulation passes on all 37 chains of run 7's routed netlists.
-- The top's own cell count (35,553 routed in top run 7, 4,076 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
+- `cqm_top` (top run 8, runs/cqm_top_route.rst): `signoff run signoff/cqm_top.toml --record -j 12` printed `SIGNOFF PASS cqm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record` (28 minutes), with signoff/pending empty. Against top run 7: the router ends with no violation (run 7: 5 shorts on M6 against the banks' abstracts), since the bank's abstract leaves M6 open in the 1.152 um along its pin edge, where nets into bank pins turn; the clock slew at TT is 33.1 ps against 60 (run 7: 67 ps at the far end of a 153 um leaf; the tree step now splits a leaf beyond 50 um, and run 8's needed none). Setup +58.4 ps, hold +4.5 ps, static drop 1.67% VDD and 1.33% VSS, 307.5 mW.
+- Hold at FF read -3.8 ps after the route of run 8. The ECO stage's buffering repair could not be routed (the incremental router stopped with `DRT-1231`), and the stage now swaps cells to a slower threshold voltage first: 14 flip-flops went from LVT to RVT, with no cell moved and no wire changed. One endpoint stays under the stage's 5 ps margin, at +4.51 ps. The buffering and rerouting steps of the stage have not finished on any database.
+- `make signoff` from a clean clone of 9bf2ce9 rebuilt the bank (sign-off PASS, databases equal to bank route run 8) and the top up to detailed routing (equal to run 5b), and was stopped there to free the cores; it has not run to its end, and not at all since the top's flow reached run 8 (the ECO stage is now one of its steps).
+- The project's own checks on top run 8 and bank route run 8: Vt mix passes (25.7% SLVT overall); flat timing with the flow's parasitics passes in func and shift at SS and FF (setup +9.3 ps at SS, inside a bank; hold +4.5 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.01%, VSS 1.84%); the top floorplan and scan rules pass on run 8's placement and fail on the spoilt copy (run 5b); the shift simulation passes on all 37 chains of run 8's routed netlists; the abstract's strip check fails on a 1.3 um strip as it must, and the leaf split test passes on run 8's tree.
+- The top's own cell count (35,078 routed in top run 8, 3,731 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
