@@ -16,7 +16,7 @@ Runs
    * - ``test=workload``
      - latency of each bank without contention; eight credits per cycle spread evenly with no register traffic; four per cycle into each bank in turn as the hot bank, with count-3 credits in groups such as X, X, X, Y over pending flows; the round-robin pick order from every pointer position; lane shares within one credit. Prints the FIGURE lines that the locked goals read.
    * - ``test=hot``
-     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer.
+     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer; in every bank, 600 triples of credits of one flow, the later two pushed two and four rounds after the first to random lanes while other triples keep the buffer full, so that their merges read the entry's open bit as well as the group ahead's outcome, at entry places and slots that the random lanes spread; each triple must come out as one message of its sum; in every bank, 192 rounds in which a flow allocates at one of four lanes in turn within a group of four distinct flows, behind two to four others, and merges again in the next group, so that the outcome of the group ahead finds the entry away from the head at every rank and place.
    * - ``test=backpressure``
      - a lane streaming into a bank that pushes back while other lanes stream too; no credit lost or doubled.
    * - ``test=reg_rmw``
@@ -73,5 +73,7 @@ The project's own checks are in ``flow/checks.mk``. Each has a spoilt input unde
      - the top's 37 chains, through the banks' own, flushed on the stitched netlists of both levels
    * - ``bank-views`` (``flow/bank/pin_strip.py``), ``bank-pin-strip-bad``
      - before the abstract's M6 obstruction is cut back by 1.152 um along the pin edge, no M6 shape of the routed bank (wire, via, strap, cell or pin) may lie within the minimum spacing of that strip; the spoilt input is a 1.3 um strip, which the bank's topmost M6 wire enters, and the abstract must stay as written
+   * - ``formal-command-hold``, ``formal-command-hold-bad`` (``tests/formal/command_hold.sv``)
+     - a proof by k-induction (SymbiYosys, Yices, depth 16) over every input sequence from a reset, on the register block, the top's two command stages and one bank's lookup: in every cycle in which the lookup writes a table, a copy of its command-data register that loads without ``cfg_valid`` holds the same data as the register as written. An invariant proved with it counts one command token through the stages while the register block waits for the bank, and none otherwise. A cover shows a flow write and a port write reached. The spoilt input is a register block whose command fields load whenever the synchronized request is high; the proof must fail on it
    * - ``top-leaf-split-test`` (``tests/leaf_split.tcl``)
      - the clock tree's leaf split run again on the built tree at 30 um: it must split at least one leaf and leave no flip-flop farther than 30 um from its leaf buffer; at the flow's own 50 um on run 8's tree it finds nothing to split and fails

@@ -142,3 +142,29 @@ scan-shift-bad:
 # clk chains hold about 1,880 flip-flops each, three times a bank chain
 scan-shift-top: $(CHECKS_WORK)/netlists/cqm_top.v $(CHECKS_WORK)/netlists/cqm_bank.v
 	scripts/scan_shift cqm_top 37 $^ --longest 2000 --work $(CHECKS_WORK)/scan_shift/cqm_top
+
+# Proof that the top's mutant on the load condition of a bank's command-data register
+# changes no table write (tests/formal/command_hold.sv). sby's status line must read
+# PASS for the proof and the cover, and FAIL for the spoilt register block, whose command
+# fields load whenever the synchronized request is high; any other status fails the target.
+FORMAL_WORK := build/formal
+.PHONY: formal-command-hold formal-command-hold-bad
+
+formal-command-hold:
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/command_hold_prove $(FORMAL_WORK)/command_hold_cover
+	sby -f -d $(FORMAL_WORK)/command_hold_prove tests/formal/command_hold.sby prove
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/command_hold_prove/logfile.txt
+	grep -q 'successful proof by k-induction' $(FORMAL_WORK)/command_hold_prove/logfile.txt
+	sby -f -d $(FORMAL_WORK)/command_hold_cover tests/formal/command_hold.sby cover
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/command_hold_cover/logfile.txt
+	test "$$(grep -c 'summary:   reached cover statement' $(FORMAL_WORK)/command_hold_cover/logfile.txt)" -eq 2
+
+formal-command-hold-bad:
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/command_hold_bad
+	sed 's/^    if (start) begin$$/    if (request_synced) begin/' rtl/cqm_reg_block.sv >$(FORMAL_WORK)/cqm_reg_block_bad.sv
+	test "$$(grep -c '^    if (request_synced) begin$$' $(FORMAL_WORK)/cqm_reg_block_bad.sv)" -eq 1
+	sby -f -d $(FORMAL_WORK)/command_hold_bad tests/formal/command_hold.sby bad; test $$? -eq 2
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_WORK)/command_hold_bad/logfile.txt
+	grep -q 'failed assertion command_hold' $(FORMAL_WORK)/command_hold_bad/logfile.txt

@@ -29,7 +29,7 @@ Figures marked as placed rest on placement parasitics and an ideal clock, and th
 
 ## Tools
 
-The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator 5, Icarus Verilog, and KLayout. `.ci/run` installs the Debian packages that the scripts use.
+The project needs these installed tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator 5, Icarus Verilog, KLayout, and SymbiYosys (`sby`) with Yices for the project's one proof. `.ci/run` installs the Debian packages that the scripts use.
 
 ## Use
 
@@ -37,7 +37,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, the mutant draw and coverage of both levels through `signoff run --only lock,design,bench,mutants,coverage`, takes the bank through placement and the top through synthesis, runs `signoff run --early` on both levels, holds the placed bank to the floorplan and placement rules, and runs the four-state reset check; each project rule is also run on a spoilt input, where it must fail. `.ci/run` calls it. Other targets:
+It runs the bench, the mutant draw and coverage of both levels through `signoff run --only lock,design,bench,mutants,coverage`, takes the bank through placement and the top through synthesis, runs `signoff run --early` on both levels, holds the placed bank to the floorplan and placement rules, runs the four-state reset check and the proof on the command-data register (`make formal-command-hold`); each project rule is also run on a spoilt input, where it must fail. `.ci/run` calls it. Other targets:
 
 | Target | What it does |
 |---|---|
