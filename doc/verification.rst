@@ -16,7 +16,7 @@ Runs
    * - ``test=workload``
      - latency of each bank without contention; eight credits per cycle spread evenly with no register traffic; four per cycle into each bank in turn as the hot bank, with count-3 credits in groups such as X, X, X, Y over pending flows; the round-robin pick order from every pointer position; lane shares within one credit. Prints the FIGURE lines that the locked goals read.
    * - ``test=hot``
-     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer; in every bank, 600 triples of credits of one flow, the later two pushed two and four rounds after the first to random lanes while other triples keep the buffer full, so that their merges read the entry's open bit as well as the group ahead's outcome, at entry places and slots that the random lanes spread; each triple must come out as one message of its sum; in every bank, 192 rounds in which a flow allocates at one of four lanes in turn within a group of four distinct flows, behind two to four others, and merges again in the next group, so that the outcome of the group ahead finds the entry away from the head at every rank and place.
+     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer; in every bank, 600 triples of credits of one flow two rounds apart, beside single credits that keep about 36 entries allocated, so that the later credits merge into the entry that the first left open, read from its open bit or from the outcome of the group ahead, at entry places and slots that the lanes in turn spread; each triple must come out as one message of its sum; in every bank, 184 rounds in which a flow allocates within a group of four distinct flows behind three others, on one of four lanes, and merges again in the next group, each run of 46 rounds putting the entry on every place.
    * - ``test=backpressure``
      - a lane streaming into a bank that pushes back while other lanes stream too; no credit lost or doubled.
    * - ``test=reg_rmw``
@@ -36,16 +36,18 @@ Runs
    * - ``test=input_drain``
      - every bank in turn takes bursts of 80 to 87 credits and one of 150 over 64 flows, so that every credit allocates an entry of its own, the coalescing buffer fills and the input buffer backs up. Once the lanes are empty the input buffer drains four credits a take with nothing arriving, so its takes find every held count of the burst length's residue mod 4, down to 1, 2, 3 or 4 credits. Every credit must come out as a message of its own count, and the whole burst within its length plus 28 cycles. The run catches a mutant on the held count of two in bank 4's input buffer, which every other run missed in the top's mutant draw.
 
-The twelve runs take 21 s together on this machine. The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
+The twelve runs took 36.9 s together in the sign-off command's bench check of the mutant run below, with a flow run on the machine's other cores (21 s before the hot run's triples and next-group rounds, on a machine without other load). The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
 
 Mutants
 -------
 
-The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the top it catches 28 of 30 over all modules and 19 of 20 in control logic, with the bench that includes ``test=input_drain``. At the bank it catches 28 of 30 and 19 of 20, with the bench of commit 21795b1, which did not yet have that run. The weaknesses that remain:
+The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the top it catches 30 of 30 over all modules and 19 of 20 in control logic, with this bench (``signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 3``, which passed in full; the draw before the triples and next-group rounds left survivors 2, 20, 22 and 93, the one before that 20, 22 and 93). At the bank it catches 28 of 30 and 19 of 20, with the bench of commit 21795b1, which did not yet have ``test=input_drain``. The top's survivors of earlier draws, and what answers them:
 
-- A mutant on the merge logic of the coalescing buffer (the valid test of an allocated place, and the close of an entry that reaches 15) gives the specified messages in every test that was tried. It is believed to be unobservable, but that is not proven.
-- A mutant on the load condition of a bank's command-data register changes nothing unless the command data change in the cycle after a command. The register port's handshake keeps them stable, so no stimulus at the ports was found that shows it.
-- Two mutants, the coalescing buffer's tail meeting its head and one allocation place, were caught by random traffic in the sign-off draw and missed with other seeds, so a later draw can lose them.
+- Entry 9's open bit in bank 0 cleared at allocation, and entry 28's closed at every merge in bank 4 (draw numbers 20 and 22), survived the earlier bench. The triples of ``test=hot`` catch both on the draw's mutated netlist, and the hot run passes with no mutant on. A trial on a copy of the RTL, not committed, put one fault at a time into bank 0 alone: the open bit cleared at an allocation, or at a merge, from each of the four slots into each of the 46 entries, and an allocation of each rank at each entry taken as the head by the group behind (552 faults). ``test=hot`` failed on 528 of them and passed on 24: 13 allocations and 11 merges, 19 of those 24 from slot 3. Those 24 are a weakness of the bench that remains; every one of the 184 head faults was caught.
+- The allocation of rank 1 at entry 0 taken as the entry at the head by the group behind (draw number 2), which random traffic caught in one draw and missed in the next, is caught by the rounds of ``test=hot`` that merge in the next group behind a group of four.
+- The inverted load condition of a bank's command-data register (draw number 93) survives, and no test at the ports can catch it: ``make formal-command-hold`` proves that the data it writes into a table are the design's in every table write, because the register block starts no access until the bank's done has come back, after its last write. It changes only the macros' write-data pins in cycles without a write, a case that the sign-off command sets aside only where its own analysis finishes, which it does not on this design.
+- A mutant on the load condition of a bank's command-data register at the bank level changes nothing unless the command data change in the cycle after a command, which the bank's bench at its ports does not do.
+- The coalescing buffer's tail meeting its head was caught by random traffic in one earlier sign-off draw and missed with other seeds, so a later draw can lose it.
 
 Own checks
 ----------

@@ -7,6 +7,7 @@ module cqm_top_tb;
   localparam int LATENCY = 14;
   localparam int REG_TIMEOUT = 400;
   localparam int HOT_FLOWS = 96;
+  localparam int CB_PLACES = 46;  // CB_DEPTH, the coalescing-buffer depth that the banks are built with
 
   // the lane ready rule gives a periodic acceptance pattern (six cycles in the hot
   // bank), so throughput is measured over a whole number of such periods
@@ -1114,6 +1115,174 @@ module cqm_top_tb;
     drain();
   endtask
 
+  // a group of three distinct flows, then a group of four distinct flows in which the flow
+  // under test takes one of four lanes, then that flow again in the next cycle: its second
+  // credit merges, by the outcome of the group ahead, into the entry that its first
+  // allocated behind three others, at whatever rank of its group it took. Every round
+  // allocates seven entries, and seven is prime to the depth of 46, so each run of 46
+  // rounds puts the entry on every place; the lane changes after each such run.
+  task automatic merge_next_group(flow_id_t pool [$], flow_id_t flow, int rounds);
+    int prefix;
+    int waited;
+    int next;
+    int lane;
+
+    record_messages = 1'b1;
+    next = 0;
+    for (int round = 0; round < rounds; round++) begin
+      prefix = 3;
+      lane = 4 + (round / CB_PLACES) % 4;
+      message_units.delete(flow);
+      for (int k = 0; k < prefix; k++) begin
+        push(k, pool[next % pool.size()], 1);
+        next++;
+      end
+      wait_cycles(1);
+      for (int k = 4; k < 8; k++)
+        if (k == lane)
+          push(k, flow, 3);
+        else begin
+          push(k, pool[next % pool.size()], 1);
+          next++;
+        end
+      wait_cycles(1);
+      push(lane, flow, 3);
+      waited = 0;
+      while (!message_units.exists(flow) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(3);
+      if (!message_units.exists(flow))
+        message_units[flow] = {};
+      if (message_units[flow].size() != 1 || message_units[flow][0] != 6)
+        fail($sformatf("flow %h: credits of 3 in consecutive groups, the first in a group of four behind %0d others, gave messages of %p credits",
+                       flow, prefix, message_units[flow]));
+    end
+    record_messages = 1'b0;
+    drain();
+  endtask
+
+  // triples: three credits of one flow in three rounds two apart, one triple starting in
+  // each round once 30 single credits of other flows stand in the buffer, and singles keep
+  // 34 to 38 entries allocated or on their way. A round pushes its few credits in random
+  // order to the lanes in turn from a random one, and takes two cycles or a little more,
+  // so each triple's third credit arrives about ten cycles after its first, while its
+  // entry waits behind about 25 others. Its second and third credits then find the entry
+  // valid and open, from the outcome of the group ahead or, when a group or more lies
+  // between, from the entry's own open bit, and the triple (3 to 9 credits) must come out
+  // as one message of its sum. Allocations and merges take random slots of a group, and
+  // the tail sweeps every entry place many times.
+  typedef struct {
+    flow_id_t flow;
+    int       sum;
+    int       sent;
+    int       next_round;
+    bit       single;
+  } triple_t;
+
+  task automatic merge_triples(flow_id_t pool [$], int triples);
+    flow_id_t    free_flows [$];
+    triple_t     active [$];
+    triple_t     item;
+    int          allocating;
+    int          started;
+    int          retired;
+    int          round;
+    int          first_message;
+    int          lane;
+    int          count;
+    flow_id_t    batch_flow [$];
+    int          batch_count [$];
+    int          order [$];
+    int          level;
+
+    free_flows = pool;
+    free_flows.shuffle();
+    foreach (free_flows[i])
+      message_units.delete(free_flows[i]);
+    record_messages = 1'b1;
+    first_message = ledger.messages;
+    allocating = 0;
+    started = 0;
+    retired = 0;
+    round = 0;
+    lane = 0;
+    while (retired < triples) begin
+      // messages of finished triples
+      for (int i = active.size() - 1; i >= 0; i--)
+        if (active[i].sent == 3 && message_units.exists(active[i].flow)) begin
+          item = active[i];
+          if (message_units[item.flow].size() != 1 || message_units[item.flow][0] != item.sum)
+            fail($sformatf("flow %h: three credits (%0d in all) two rounds apart behind a backlog gave messages of %p credits",
+                           item.flow, item.sum, message_units[item.flow]));
+          message_units.delete(item.flow);
+          free_flows.push_back(item.flow);
+          active.delete(i);
+          if (!item.single)
+            retired++;
+        end
+      // the later credits of earlier triples
+      foreach (active[i])
+        if (active[i].sent < 3 && active[i].next_round <= round) begin
+          count = $urandom_range(3, 1);
+          batch_flow.push_back(active[i].flow);
+          batch_count.push_back(count);
+          active[i].sum += count;
+          active[i].sent++;
+          active[i].next_round = round + 2;
+        end
+      // one new triple a round, once the backlog stands
+      if (started < triples && free_flows.size() > 0 && allocating >= 30) begin
+        item.flow = free_flows.pop_front();
+        item.sum = $urandom_range(3, 1);
+        item.sent = 1;
+        item.next_round = round + 2;
+        item.single = 1'b0;
+        batch_flow.push_back(item.flow);
+        batch_count.push_back(item.sum);
+        active.push_back(item);
+        started++;
+        allocating++;
+      end
+      // single credits of other flows, which are recorded and then forgotten; the level
+      // that they keep varies from round to round, so that the tail moves by varied steps
+      // and no slot's allocations stay on entries of one parity
+      level = 34 + $urandom_range(4);
+      for (int k = 0; k < 8 && allocating - (ledger.messages - first_message) < level &&
+                  free_flows.size() > 0; k++) begin
+        item.flow = free_flows.pop_front();
+        batch_flow.push_back(item.flow);
+        batch_count.push_back(1);
+        item.sum = 1;
+        item.sent = 3;
+        item.single = 1'b1;
+        active.push_back(item);
+        allocating++;
+      end
+      // the round's credits in random order, to lanes in turn from a random one
+      order.delete();
+      foreach (batch_flow[i])
+        order.push_back(i);
+      order.shuffle();
+      lane = $urandom_range(7);
+      foreach (order[i]) begin
+        push(lane, batch_flow[order[i]], batch_count[order[i]]);
+        lane = (lane + 1) % 8;
+      end
+      batch_flow.delete();
+      batch_count.delete();
+      wait_cycles(2);
+      while (lanes_busy() > 4)
+        @(posedge clk);
+      round++;
+      if (round > 20 * triples)
+        fail($sformatf("merge triples: %0d of %0d retired after %0d rounds", retired, triples, round));
+    end
+    record_messages = 1'b0;
+    drain();
+  endtask
+
   // every flow of the pool once, so messages of one lane keep their order through both
   // buffers. The first credits go at once and fill the coalescing buffer, the rest follow
   // in groups of one to four, which wait in the input buffer at small levels.
@@ -1150,6 +1319,8 @@ module cqm_top_tb;
     merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 1);
     merge_behind_backlog(pool, '{few[1], few[1], few[1], few[0]}, '{3, 3, 3, 2}, '{3, 3, 3, 7}, 1);
     merge_at_every_entry(pool, few[2], 72);
+    merge_next_group(pool, few[3], 4 * CB_PLACES);
+    merge_triples(pool, 600);
     ordered_pass(pool, pool.size() / 2);
 
     // all at once: the input buffer fills up to its last places
