@@ -41,12 +41,13 @@ The twelve runs took 36.9 s together in the sign-off command's bench check of th
 Mutants
 -------
 
-The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the top it catches 30 of 30 over all modules and 19 of 20 in control logic, with this bench (``signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 3``, which passed in full; the draw before the triples and next-group rounds left survivors 2, 20, 22 and 93, the one before that 20, 22 and 93). At the bank it catches 28 of 30 and 19 of 20, with the bench of commit 21795b1, which did not yet have ``test=input_drain``. The top's survivors of earlier draws, and what answers them:
+The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the top it catches 30 of 30 over all modules and 19 of 20 in control logic, with this bench (``signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 3``, which passed in full; the draw before the triples and next-group rounds left survivors 2, 20, 22 and 93, the one before that 20, 22 and 93). At the bank it catches 28 of 30 and 19 of 20 with the same bench (``signoff run signoff/cqm_bank.toml --only lock,design,bench,gatesim,mutants,coverage -j 4``, which passed in full). The top's survivors of earlier draws, and what answers them:
 
 - Entry 9's open bit in bank 0 cleared at allocation, and entry 28's closed at every merge in bank 4 (draw numbers 20 and 22), survived the earlier bench. The triples of ``test=hot`` catch both on the draw's mutated netlist, and the hot run passes with no mutant on. A trial on a copy of the RTL, not committed, put one fault at a time into bank 0 alone: the open bit cleared at an allocation, or at a merge, from each of the four slots into each of the 46 entries, and an allocation of each rank at each entry taken as the head by the group behind (552 faults). ``test=hot`` failed on 528 of them and passed on 24: 13 allocations and 11 merges, 19 of those 24 from slot 3. Those 24 are a weakness of the bench that remains; every one of the 184 head faults was caught.
 - The allocation of rank 1 at entry 0 taken as the entry at the head by the group behind (draw number 2), which random traffic caught in one draw and missed in the next, is caught by the rounds of ``test=hot`` that merge in the next group behind a group of four.
 - The inverted load condition of a bank's command-data register (draw number 93) survives, and no test at the ports can catch it: ``make formal-command-hold`` proves that the data it writes into a table are the design's in every table write, because the register block starts no access until the bank's done has come back, after its last write. It changes only the macros' write-data pins in cycles without a write, a case that the sign-off command sets aside only where its own analysis finishes, which it does not on this design.
-- A mutant on the load condition of a bank's command-data register at the bank level changes nothing unless the command data change in the cycle after a command, which the bank's bench at its ports does not do.
+- In an earlier draw of the bank, a mutant on the load condition of a bank's command-data register survived: at the bank's own ports it changes nothing unless the command data change in the cycle after a command, which the bench, driving the bank through the top, does not do.
+- The bank's draw leaves three survivors, for which no better test has been written yet: the input buffer's held level of 32 to 35 credits read as 0 to 3 (draw number 2, bit 5 of ``stored == held`` stuck at 0), which, by a reading of the RTL, shows only while S6 brings credits with that many held; the port-table read selection kept open for macro 1 during a port write (number 20), which may change no output, as no lookup or port read uses that cycle's read data, though that is not proven; and the count of entry 5 taken from slot 3 whenever the entry is free (number 96), which shows only when another slot allocates entry 5 in a cycle in which slot 3 holds a credit of another count, a case of the slot-3 weakness above.
 - The coalescing buffer's tail meeting its head was caught by random traffic in one earlier sign-off draw and missed with other seeds, so a later draw can lose it.
 
 Own checks

@@ -270,5 +270,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 3,030
      - 
      - cqm_top_route.rst
+   * - cqm_bank
+     - release run: ``make signoff`` from a clean clone, to its end; sign-off PASS, figures equal to route run 8
+     - c78334f
+     - GDS, sign-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - release.rst
+   * - cqm_top
+     - release run: ``make signoff`` from a clean clone, to its end; router passes as run 8, same 14 ECO swaps, SIGNOFF PASS (29), own checks
+     - c78334f
+     - GDS, ECO, sign-off
+     - +58.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,441
+     - release.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

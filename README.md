@@ -1,6 +1,6 @@
 # Kokand-CQM
 
-Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. Both levels pass their full sign-off runs: `cqm_bank` (SIGNOFF PASS, bank route run 8) and `cqm_top`, routed to GDS against the bank's views (SIGNOFF PASS, top run 8, 29 checks passed). The sign-off's drc runs its deck on a sample of windows (363 of the top's 1,815), and the clean-checkout rebuild (`make signoff`) has not yet run to its end on the current flow.
+Kokand-CQM is the credit-to-queue mapping unit of a VOQ egress scheduler core, built for ASAP7 at 1.0625 GHz (941 ps). It takes up to eight scheduler credits per cycle on eight lanes, sorts them into eight banks by flow, coalesces credits of pending flows, looks each flow up in a flow table and a system-port table (SRAMs with SEC-DED), and sends one 32-bit credit message per bank per cycle to the fabric transmit block. The top level `cqm_top` is an L-shaped block with eight copies of the hardened partition `cqm_bank`. Both levels pass their full sign-off runs: `cqm_bank` (SIGNOFF PASS, bank route run 8) and `cqm_top`, routed to GDS against the bank's views (SIGNOFF PASS, top run 8, 29 checks passed). The sign-off's drc runs its deck on a sample of windows (363 of the top's 1,815). `make signoff` from a clean checkout of c78334f rebuilt both levels to GDS, signed both off with run 8's figures and ran the project's own checks (runs/release.rst).
 
 ![cqm_top after detailed routing, top run 8](runs/pictures/cqm_top_route.png)
 
@@ -20,7 +20,7 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 | SLVT share | at most 28% | bank 25.8%, top 24.8%, whole design 25.7% (routed) | `make vt-mix` on bank route run 8 and top run 8 |
 | Bank utilization | 52% at the routed stage | 52.0% routed (die 100.44 x 145.26 um, 14,590 um2) | bank route runs 7 and 8, runs/cqm_bank_route.rst |
 | Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, top run 8 |
-| Mutants, top and bank | 26 of 30 and 14 of 20 | top 28 and 19, bank passes | top: `signoff run --only mutants`, bench of 35819b9; bank: its sign-off run after top run 5b |
+| Mutants, top and bank | 26 of 30 and 14 of 20 | top 30 and 19 (survivor: the command-data load condition, proved to change no table write by `make formal-command-hold`); bank 28 and 19 | `signoff run --only lock,design,bench,mutants,coverage` at both levels, bench of b500e61 |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.34% VDD, 0.51% VSS (pins as sources); top 1.67% VDD, 1.33% VSS (M9 bump sites as sources); both levels added 2.01% VDD, 1.84% VSS | bank route run 8 and top run 8 sign-off, `make ir-sum` |
 | Setup and hold with parasitics, every mode and corner | no negative slack | sign-off's slack check passes at both levels; flat timing across both levels passes in func and shift at SS and FF (setup +9.3 ps at SS, hold +4.5 ps at FF, top run 8) | bank run 8, top run 8, `make flat-timing` |
 | DRC and LVS | clean | bank passes sign-off's drc (the command's sampled windows) and lvs; top run 8 passes lvs, routing and drc on the command's 363 sampled windows; its detailed route ended with no violation | bank route run 8, top run 8 sign-off |
@@ -47,11 +47,12 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 | `make top-eco` | the top's last repairs on the finished database (flow variant `eco` in build/flow_top): hold by threshold-voltage swaps, written without a route when nothing else is left (top run 8), else slew and hold repair by buffering and a reroute, which has not finished on any database yet; its final report and GDS are copied over build/cqm_top/final.* (doc/integration.rst) |
 | `make bank-cts` to `bank-final`, `bank-views` | the bank's back end, its abstract (M6 open in the 1.152 um along the pin edge, after a check of the routed bank), GDS and one Liberty view a corner |
 | `make bank-pin-strip-bad`, `top-leaf-split-test` | the abstract's strip check on a strip that the bank's own M6 enters (must fail), and the clock tree's leaf split run again on the built tree at 30 um |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each and the project's own checks (hours; outside CI) |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each and the project's own checks (3 hours 59 minutes in the release run, runs/release.rst; outside CI) |
 | `make bank-early`, `top-early` | `signoff run --early` on the placed database or netlist |
 | `make bank-check-floorplan`, `top-check-floorplan`, `bank-check-placed` | the project's floorplan and placement rules, and their failing cases |
 | `make bank-picture`, `top-picture`, `bank-route-picture`, `top-route-picture` | the layout pictures under runs/pictures |
 | `make checks`, `checks-final`, `checks-bad` | the project's own checks (doc/verification.rst) |
+| `make formal-command-hold`, `formal-command-hold-bad` | the proof that the command-data register's load condition changes no table write, and its spoilt register block, on which it must fail |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -80,7 +81,7 @@ Signed off, and open items:
 - `cqm_bank` passes `signoff run signoff/cqm_bank.toml` (bank route run 8, runs/cqm_bank_route.rst, figures in runs/signoff.csv).
 - `cqm_top` (top run 8, runs/cqm_top_route.rst): `signoff run signoff/cqm_top.toml --record -j 12` printed `SIGNOFF PASS cqm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record` (28 minutes), with signoff/pending empty. Against top run 7: the router ends with no violation (run 7: 5 shorts on M6 against the banks' abstracts), since the bank's abstract leaves M6 open in the 1.152 um along its pin edge, where nets into bank pins turn; the clock slew at TT is 33.1 ps against 60 (run 7: 67 ps at the far end of a 153 um leaf; the tree step now splits a leaf beyond 50 um, and run 8's needed none). Setup +58.4 ps, hold +4.5 ps, static drop 1.67% VDD and 1.33% VSS, 307.5 mW.
 - Hold at FF read -3.8 ps after the route of run 8. The ECO stage's buffering repair could not be routed (the incremental router stopped with `DRT-1231`), and the stage now swaps cells to a slower threshold voltage first: 14 flip-flops went from LVT to RVT, with no cell moved and no wire changed. One endpoint stays under the stage's 5 ps margin, at +4.51 ps. The buffering and rerouting steps of the stage have not finished on any database.
-- `make signoff` from a clean clone of 9bf2ce9 rebuilt the bank (sign-off PASS, databases equal to bank route run 8) and the top up to detailed routing (equal to run 5b), and was stopped there to free the cores; it has not run to its end, and not at all since the top's flow reached run 8 (the ECO stage is now one of its steps).
+- `make signoff` from a clean clone of c78334f ran to its end in 3 hours 59 minutes (runs/release.rst): `SIGNOFF PASS cqm_bank: 27 passed` and `SIGNOFF PASS cqm_top: 29 passed`, with every figure of bank route run 8 and top run 8 (the router's violation counts by pass, the ECO's 14 swaps, setup +58.4 ps and hold +4.5 ps, 307.5 mW), and all 13 of its steps passed, the project's own checks included. The bench changed after it (b500e61); with that bench, bench, gatesim, coverage and the mutant draw pass at both levels on its databases.
 - The project's own checks on top run 8 and bank route run 8: Vt mix passes (25.7% SLVT overall); flat timing with the flow's parasitics passes in func and shift at SS and FF (setup +9.3 ps at SS, inside a bank; hold +4.5 ps at FF), and its unannotated-driver rule fails on spoilt parasitics as it must; the IR sum of both levels passes (VDD 2.01%, VSS 1.84%); the top floorplan and scan rules pass on run 8's placement and fail on the spoilt copy (run 5b); the shift simulation passes on all 37 chains of run 8's routed netlists; the abstract's strip check fails on a 1.3 um strip as it must, and the leaf split test passes on run 8's tree.
 - The top's own cell count (35,078 routed in top run 8, 3,731 of them hold buffers) is over the plan's estimate of 16,000; the specification's limit applies to the synthesized netlist, which passes.
 - The flow extracts one set of parasitics a level, which both corners of the flat timing read; the sign-off extracts its own.
