@@ -47,7 +47,7 @@ The sign-off command's mutant draw (``signoff run --only mutants``) passes at bo
 - The allocation of rank 1 at entry 0 taken as the entry at the head by the group behind (draw number 2), which random traffic caught in one draw and missed in the next, is caught by the rounds of ``test=hot`` that merge in the next group behind a group of four.
 - The inverted load condition of a bank's command-data register (draw number 93) survives, and no test at the ports can catch it: ``make formal-command-hold`` proves that the data it writes into a table are the design's in every table write, because the register block starts no access until the bank's done has come back, after its last write. It changes only the macros' write-data pins in cycles without a write, a case that the sign-off command sets aside only where its own analysis finishes, which it does not on this design.
 - In an earlier draw of the bank, a mutant on the load condition of a bank's command-data register survived: at the bank's own ports it changes nothing unless the command data change in the cycle after a command, which the bench, driving the bank through the top, does not do.
-- The bank's draw leaves three survivors, for which no better test has been written yet: the input buffer's held level of 32 to 35 credits read as 0 to 3 (draw number 2, bit 5 of ``stored == held`` stuck at 0), which, by a reading of the RTL, shows only while S6 brings credits with that many held; the port-table read selection kept open for macro 1 during a port write (number 20), which, by a reading of the RTL, changes only the bank's ``msg_data`` in a cycle in which ``msg_valid`` is low, where the interface gives ``msg_data`` no meaning (Kokand-CQM interface, Message lanes), so that no test may require a value there; and slot 0's allocation count written into entry 5 in every cycle in which that entry is free (number 96, read off the draw's netlist), which, by a reading of the RTL, changes no output: an allocation into entry 5 from any slot writes the count in the same cycle after it, and nothing reads the count of a free entry. That is not proven.
+- The bank's draw leaves three survivors, for which no better test has been written yet: the input buffer's held level of 32 to 35 credits read as 0 to 3 (draw number 2, bit 5 of ``stored == held`` stuck at 0), which, by a reading of the RTL, shows only while S6 brings credits with that many held; the port-table read selection kept open for macro 1 during a port write (number 20), which, by a reading of the RTL, changes only the bank's ``msg_data`` in a cycle in which ``msg_valid`` is low, where the interface gives ``msg_data`` no meaning (Kokand-CQM interface, Message lanes), so that no test may require a value there; and slot 0's allocation count written into entry 5 in every cycle in which that entry is free (number 96, read off the draw's netlist), which, by a reading of the RTL, changes only ``msg_data`` while ``msg_valid`` is low, like number 20: an allocation into entry 5 from any slot writes the count in the same cycle after it, and a free entry's count reaches only the issue count that the lookup carries, unused, beside an empty slot when the buffer is empty with the head at entry 5. That is not proven.
 - The coalescing buffer's tail meeting its head was caught by random traffic in one earlier sign-off draw and missed with other seeds, so a later draw can lose it.
 
 Own checks
