@@ -29,3 +29,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 100.44 x 145.26 um, which standard cells, taps and
+# macros fill to 52% at the routed stage; the bounds allow less than one row either way
+[[goal]]
+figure = "die_area_um2"
+min = 14580
+max = 14600

@@ -1,14 +1,16 @@
 include = ["signoff/cqm_top.limits.toml", "signoff/cqm_top.bumps.toml"]
 design = "design.json"
 
-# the bank's views come from its own build; -D bank=FOLDER points at others
+# the bank's views come from its own build and the top's layout from make top-eco;
+# -D bank=FOLDER or -D top=FOLDER points at others
 [vars]
 bank = "build/cqm_bank/results/asap7/cqm_bank/base"
+top = "build/cqm_top"
 
 [files]
 synth = "build/cqm_top/synth.v"
-odb = "build/cqm_top/final.odb"
-gds = "build/cqm_top/final.gds"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "cqm_bank"
