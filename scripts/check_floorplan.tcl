@@ -3,6 +3,7 @@ set targets {
     outline_um {100.0 144.0}
     outline_tolerance 0.02
     max_utilization_pct 52.0
+    routed_utilization_pct 52
     pin_edge north
     pin_layer M5
     clock_port clk
@@ -209,7 +210,17 @@ proc check_utilization {block target} {
   set dbu [$block getDbUnitsPerMicron]
   set area [expr {[polygon_area [polygon_corners [$block getCoreAreaPolygon]]] / $dbu / $dbu}]
   set percent [expr {100.0 * $used / $area}]
-  puts [format "utilization %.1f%% of %.0f um2" $percent $area]
+  puts [format "utilization %.2f%% of %.0f um2" $percent $area]
+
+  # the routed figure is a whole percent, as the specification states it; the tree, hold
+  # buffers and repairs come after the placed limit, so the placed figure is a maximum
+  if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
+    set wanted [dict get $target routed_utilization_pct]
+    if {abs($percent - $wanted) >= 0.5} {
+      fail utilization [format "%.2f%% routed, not %d%%" $percent $wanted]
+    }
+    return
+  }
   if {![dict exists $target max_utilization_pct]} {
     puts "no utilization limit is set for $::env(CHECK_LEVEL)"
   } elseif {$percent > [dict get $target max_utilization_pct]} {

@@ -45,7 +45,7 @@ step scan_shift make $routed scan-shift scan-shift-top
 step x_after_reset make x-after-reset
 step ir_sum make ir-sum
 step flat_timing make flat-timing
-step floorplan make top-check-floorplan bank-check-floorplan
+step floorplan make top-check-floorplan bank-check-floorplan bank-check-routed bank-check-routed-bad
 step pin_strip make bank-pin-strip-bad
 step leaf_split make top-leaf-split-test
 finish

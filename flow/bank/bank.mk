@@ -8,7 +8,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/bank/config.mk WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank-views bank-outline \
+.PHONY: bank-check-routed bank-check-routed-bad bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank-views bank-outline \
   bank-early bank-check-floorplan bank-check-floorplan-bad bank-pin-strip-bad bank-picture bank-route-picture
 
 bank-synth:
@@ -85,6 +85,19 @@ bank-check-floorplan-bad: $(BANK_RESULTS)/3_place.odb
 	for rule in macros pins scan keepouts; do \
 	  grep -q "^FAIL $$rule:" $(BANK_WORK)/check_floorplan_bad.log || { echo "no $$rule failure"; exit 1; }; \
 	done
+
+# every floorplan rule again on the routed bank, with utilization judged as a whole percent;
+# the spoilt copy lacks one SRAM and must fail on utilization
+BANK_CHECK_ROUTED = CHECK_LEVEL=bank CHECK_STAGE=routed CHECK_ODB=$(BANK_RESULTS)/6_final.odb \
+  CHECK_CONFIG=flow/bank/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+bank-check-routed: $(BANK_RESULTS)/6_final.odb
+	$(BANK_CHECK_ROUTED) -log $(BANK_WORK)/check_routed.log
+
+bank-check-routed-bad: $(BANK_RESULTS)/6_final.odb
+	CHECK_EDIT=tests/cases/bank_routed_bad.tcl $(BANK_CHECK_ROUTED) -log $(BANK_WORK)/check_routed_bad.log; \
+	  test $$? -eq 1
+	grep -q "^FAIL utilization:" $(BANK_WORK)/check_routed_bad.log
 
 # picture of the placed bank, supplies hidden, in 32 colors to stay small
 bank-picture: $(BANK_RESULTS)/3_place.odb
