@@ -7,6 +7,8 @@ The design is built for ASAP7 at 1.0625 GHz (941 ps). It has two levels. The top
 
 Ports, register map and data formats are given in Kokand-CQM interface.
 
+The RTL is frozen at commit 30e13a2, whose RTL last changed in commit 3cdadf0. Any later change to rtl/ needs a reason from a report, a review or a failing test, given in its commit message and in the run record that follows it. The bank's outline of 100.44 by 145.26 um (14,590 um2) is fixed with it and stands in the bank's limits as a goal of 14,580 to 14,600 um2.
+
 Targets
 -------
 
@@ -316,3 +318,206 @@ Sizes
    * - Top scan chains
      - 4 core, 1 ``reg_clk``, 4 in each of 8 banks
      - 37
+   * - Top's own flip-flops
+     - 3,328 in the lane FIFOs (8 lanes by 8 banks by 4 credits by 13 bits), 2,848 in the spine (8 banks by 2 stages by 178 bits) and 1,371 in the other units below
+     - 7,547
+   * - Top's own cells after synthesis
+     - flip-flops and clock gates 7,803, inverters 5,263, gates 13,783, buffers 1,535
+     - about 28,400
+   * - Top's own cells, routed
+     - synthesized cells without their buffers, with the hold, clock tree, repair and port buffers of the back end
+     - about 35,100
+
+The top's own size follows from its registers and from the logic around the 64 lane FIFOs. The lane FIFOs hold 3,328 flip-flops and the spine 2,848. The flip-flop that synthesis maps to, the kit's DFFHQNx1, has only an inverted output, and every ``cqm_pipe`` is kept as a level of its own, so each spine bit costs a flip-flop and an inverter. Flip-flops, clock gates and the 4,901 inverters on flip-flop outputs thus come to 12,704 cells. The largest logic is the read multiplexers of the lane FIFOs and the pick logic of the concentrators, which together select among 64 FIFO heads in every cycle. An estimate of 16,000 cells, the figure planned earlier, leaves about 3,300 cells for the logic, while the netlist has 15,680.
+
+The breakdown is of the synthesized netlist of the release run of commit c78334f, which equals that of top run 8 (28,384 cells). Areas are the Liberty areas at the slow corner, as synthesis reports them. Flip-flops, clock gates and ``cqm_pipe`` levels are counted by instance name. Synthesis gives the other cells no hierarchical name, so each is counted with the unit whose registers its output reaches. A cell whose output reaches several units goes with the unit of its inputs. Of the cells left, the pick logic (3,948 cells), which drives both the slot registers and the FIFO pointers, goes with the concentrators, and 129 cells of bank decode and write logic that drive several ingress units go with the FIFO pointers. The cells between the lane FIFOs and the slot registers whose inputs come only from FIFO registers are the FIFO read multiplexers. An inverter or buffer on a flip-flop's output is counted with the flip-flop.
+
+.. list-table:: Top's own cells after synthesis, by unit (release run of c78334f)
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops from the parameters
+     - Cells
+     - Flip-flops
+     - Area (um2)
+     - Flip-flop area (um2)
+   * - Lane input registers and lane ready (S1)
+     - 8 lanes by 18 bits, ready 8
+     - 544
+     - 152
+     - 75.6
+     - 44.3
+   * - Lane FIFO entries
+     - 8 lanes by 8 banks by 4 credits by 13 bits
+     - 4,446
+     - 3,328
+     - 1,019.3
+     - 970.4
+   * - Lane FIFO clock gates (256) and write enables
+     - 
+     - 488
+     - 0
+     - 85.8
+     - 0
+   * - Lane FIFO pointers, counts, bank decode and ready terms
+     - 64 FIFOs by 7 bits (two pointers of 2, a count of 3)
+     - 3,190
+     - 448
+     - 393.1
+     - 130.6
+   * - Lane FIFO read multiplexers
+     - none (64 FIFOs by 13 bits, 4 to 1)
+     - 4,311
+     - 0
+     - 414.7
+     - 0
+   * - Concentrators: pick, round robin and token count
+     - 8 by 18 bits (tokens 6, start mask 8, slot valids 4)
+     - 5,576
+     - 144
+     - 625.0
+     - 42.0
+   * - Concentrators: slot registers and slot selection (S3)
+     - 8 by 4 slots by 13 bits
+     - 2,797
+     - 416
+     - 394.1
+     - 121.3
+   * - Credit spine (S4, S5)
+     - 8 by 2 by 56
+     - 1,856
+     - 896
+     - 306.1
+     - 261.3
+   * - Token return spine
+     - 8 by 2 by 3
+     - 144
+     - 48
+     - 20.3
+     - 14.0
+   * - Message spine and egress (S13, S14)
+     - 8 by 2 by 33
+     - 1,097
+     - 528
+     - 189.0
+     - 154.0
+   * - Command spine
+     - 8 by 2 by 56
+     - 1,824
+     - 896
+     - 317.0
+     - 261.3
+   * - Response spine
+     - 8 by 2 by 30
+     - 992
+     - 480
+     - 171.5
+     - 140.0
+   * - Register port and register block
+     - ``reg_clk`` side 76 (request fields 44, read data 29, state 3), ``clk`` side 117 (command fields 55, read data 29, injection 14, sequencing 19), synchronizers 4
+     - 1,057
+     - 197
+     - 134.5
+     - 57.4
+   * - Reset synchronizers and stages
+     - 2 synchronizers of 2, first stage 9, second stage 1
+     - 55
+     - 14
+     - 7.3
+     - 4.4
+   * - Other: tie cells and the drivers of the top's own scan outputs
+     - 
+     - 7
+     - 0
+     - 0.5
+     - 0
+   * - Total
+     - 
+     - 28,384
+     - 7,547
+     - 4,153.8
+     - 2,201.1
+
+The routed database of the same run, after the ECO stage, has 35,078 of the top's own cells in 5,440.9 um2. The 2,602 taps and end caps and the 64,780 fill and decap cells are not counted. Cells are sorted by the instance names that the flow tools give them.
+
+.. list-table:: Top's own cells routed, by origin (release run of c78334f)
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Area (um2)
+     - Notes
+   * - Synthesized cells
+     - 26,847
+     - 4,590.1
+     - without the 1,535 buffers and 2 tie cells of synthesis, which are removed at the floorplan, and with 7,539 scan flip-flops (SDFHx1), 549.6 um2 more than DFFHQNx1
+   * - Hold buffers
+     - 3,814
+     - 278.0
+     - 2,797 of them feed only scan inputs, 2,303 of those at lane FIFO flip-flops
+   * - Repair buffers
+     - 2,124
+     - 202.4
+     - slew, capacitance and long-wire repair at placement and global routing
+   * - Port buffers
+     - 509
+     - 37.3
+     - 
+   * - Clock tree buffers
+     - 1,192
+     - 278.1
+     - 768 of them on the gated clocks of the lane FIFOs
+   * - Clock tree dummy loads and delay buffers
+     - 547
+     - 46.0
+     - 256 of the loads on the gated clocks of the lane FIFOs
+   * - Clock root and bank taps
+     - 36
+     - 8.6
+     - 
+   * - Tie cells
+     - 9
+     - 0.4
+     - 
+   * - Total
+     - 35,078
+     - 5,440.9
+     - 
+
+The flow's summary gives 3,731 hold buffers and 1,228 clock buffers because it counts names that begin with ``hold`` and ``clkbuf``. It leaves out the 83 hold buffers inside the spine's ``cqm_pipe`` levels and the 547 dummy loads and delay buffers.
+
+Some units are larger than their function needs. None of the reductions below has been made or tried, each keeps the function, and their savings overlap, so they are upper bounds.
+
+.. list-table:: Area that a later recovery can take back
+   :header-rows: 1
+
+   * - Unit
+     - Cause
+     - Reduction
+     - At stake
+   * - Lane FIFO entries
+     - 3,328 scan flip-flops (SDFHx1, 0.365 um2) hold the credits
+     - a latch array (DHLx1, 0.219 um2) whose write data is held over the open phase, with a test bypass, since latches are off the chains
+     - about 485 um2 routed
+   * - Clock trees of the lane FIFO gates
+     - 256 gated clocks of 13 flip-flops each have 768 buffers and 256 dummy loads
+     - no buffering below the gates, with each gate placed among its flip-flops
+     - up to 1,024 cells, 191 um2 routed
+   * - Hold buffers on scan paths
+     - 2,797 hold buffers feed scan inputs, 2,303 of them at lane FIFO flip-flops, which are clocked through the gated trees
+     - chains ordered by clock gate and clock leaf, with a lockup latch where a chain leaves a gated group
+     - up to 2,797 cells, 204 um2 routed
+   * - Spine inverters
+     - every spine bit has an inverter beside its DFFHQNx1, because each ``cqm_pipe`` is kept as a level of its own
+     - both stages of a spine path in one kept level, so that their inversions cancel, while the copies of each bank stay apart
+     - up to 2,848 cells, about 150 um2 after synthesis
+   * - Command spine
+     - 880 of its 896 flip-flops carry the same 55 bits (operation, address, data, flips) to every bank
+     - one copy from the register block's command registers and a multicycle constraint on the banks' command data pins. The register block holds the fields from the start of an access to its end, and a bank takes them with ``cfg_valid`` three cycles after they are loaded.
+     - up to 1,760 cells, about 310 um2 after synthesis
+   * - Lane FIFO read multiplexers and concentrator pick
+     - 4,311 cells select 832 bits 4 to 1, about five cells a bit, before the concentrators select them again 8 to 4, and the pick ranks a doubled request vector of 16 positions
+     - a one-hot read pointer merged into the slot selection, and a pick over eight positions rotated to the start lane
+     - not estimated without a trial synthesis
+
+The scan multiplexer inside every scan flip-flop (549.6 um2 in all) is the price of the chains and is not counted as excess.
