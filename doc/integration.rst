@@ -1,16 +1,18 @@
 Kokand-CQM integration
 ======================
 
-``cqm_top`` is an L-shaped block of 545 by 325 um on ASAP7. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. This manual gives the outline, the places of the eight ``cqm_bank`` partitions and the order of the pins on each edge, for the leaf partition on the west and for the transmit block on the two edges of the notch. Coordinates are in um from the lower-left corner of the bounding box.
+``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
+
+Figures come from the release run, ``make signoff`` from a clean checkout of commit c78334f, whose databases and sign-off figures equal those of top run 8 and bank route run 8 (Kokand-CQM release run). The clock insertion delays were measured on the release run's final database (Insertion delay, below). Figures that rest on the bank's abstract or timing views, or on the SRAMs' typical-only model, are marked as estimates.
 
 Outline
 -------
 
-The die is the L itself. Its vertices are (0, 0), (327, 0), (327, 146), (545, 146), (545, 325) and (0, 325). The notch carries a placement blockage and an obstruction on every layer, and no supply strap enters it.
+The die is the L itself. Its vertices are (0, 0), (327, 0), (327, 146), (545, 146), (545, 325) and (0, 325). The notch carries a placement blockage and an obstruction on every layer from M1 to Pad, and no cell, wire or supply strap of the block enters it.
 
-The banks stand in two rows with their pin edges facing the spine between them. The lower row is placed in R0 with its pins on the north edge of each bank, the upper row in MX with its pins on the south edge. The upper row is centred on the die, which puts bank 5 under the middle of the north edge.
+The banks stand in two rows with their pin edges facing the spine between them. The lower row is placed in R0 with its pins on the north edge of each bank, the upper row in MX with its pins on the south edge. The upper row is centred on the die, which puts bank 5 under the middle of the north edge. Every bank is placed FIRM.
 
-.. list-table:: Banks (100.44 by 145.26 um each, lower-left corner of the placed outline)
+.. list-table:: Banks (100.44 by 145.26 um each, lower-left corner of the placed outline, release run)
    :header-rows: 1
 
    * - Instance
@@ -50,7 +52,7 @@ The banks stand in two rows with their pin edges facing the spine between them. 
      - 443.184
      - 179.550
 
-Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um wide in the upper row. The top's own logic is placed in two areas. The channels hold no cells, since a net between two of them would have no horizontal layer over the bank between them.
+Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um wide in the upper row (``make top-check-floorplan``, release run). The top's own logic is placed in two areas. The channels hold no cells, since a net between two of them would have no horizontal layer over the bank between them.
 
 .. list-table:: Areas of the top's logic
    :header-rows: 1
@@ -59,63 +61,55 @@ Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um
      - Extent
      - Contents
    * - Spine
-     - y from 145.26 to 179.55, x from 1.0 to 544.0
-     - ingress at the west end, concentrators, credit and token spine registers, message spine registers, register block, buffers of the north pins, egress registers of banks 3 to 7
+     - y from 145.26 to 179.55, x from 1.026 to 543.996
+     - ingress at the west end, concentrators, credit and token spine registers, message spine registers, register block, buffers of the north pins, egress registers of banks 3 to 7, clock root
    * - Egress channel
-     - x from 318.744 to 327, y from 0 to 145.26
+     - x from 318.744 to 327, y from 0 to 145.26, rows from x = 320.760
      - egress registers of banks 0 to 2, beside their pins
 
-Signals are routed on M1 to M7 and cross a bank only on M7, except in one strip. The bank's abstract covers M1 to M6 over the whole bank but leaves M6 open in the 1.152 um (18 M6 tracks) next to its pin edge, where the bank has no M6 shape within the minimum spacing; there a top net that reaches the edge on another M5 track than its pin's turns on M6 onto the pin. ``make bank-views`` cuts the abstract's M6 obstruction back only after ``flow/bank/pin_strip.py`` has found the strip empty in the routed bank, and fails otherwise (``make bank-pin-strip-bad`` shows it failing on a strip of 1.3 um, which takes in the bank's topmost M6 wire). M8 and M9 carry the supply only, in straps of 1.6 um on a 10.8 um pitch for each rail. The M9 straps reach the banks' M6 supply straps through stacked vias of three by three cuts, so that no point of a bank strap is more than 5.4 um from a via stack of its rail. Over each bank, M8 straps of the bank's own grid (1.6 um, each rail every 10.8 um) join every M9 strap, in the gaps between the bank's M6 supply pairs, so that the stacks pass between them; without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing. The stacked vias from the M5 straps to M8 have four rows of cuts. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
+Around each bank the rows keep 2 um from its sides (``MACRO_PLACE_HALO``, ``MACRO_ROWS_HALO_X``) and end 2.16 um short of its pin edge (``MACRO_ROWS_HALO_Y``). In that strip M6 is closed in the 1.08 um next to the edge, so that spine buses keep off the tracks where nets into bank pins turn (``flow/top/global_route.tcl``). The channels between the upper banks have no rows, and M2 and M3 are closed in them from the banks' pin edge up to the north edge, so that the north pins' nets go down on M5 or M7 rather than on M3, whose resistance took ``scan_in[5]`` over the slew limit in top run 6.
 
-Nets to the north pins have a rule of twice the spacing on M4 to M7, which removes most of their coupling over the 145 um to the spine; twice the width was tried and dropped, because the router could not bring its vias within the layers' rectangle-only rule. The channels between the upper banks have no rows, and M2 and M3 are closed in them from the banks' pin edge up, so that those nets go down on M5 or M7 rather than on M3, whose resistance took ``scan_in[5]`` over the slew limit in top run 6. Along the pin edge of each bank the rows end 2.16 um short of the bank, and M6 is closed in the 1.08 um next to the edge, so that spine buses keep off the tracks where nets into bank pins turn (``flow/top/global_route.tcl``). The ``clk`` pin's net is guided on M7 straight down over bank 5 (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5.
+Layers
+~~~~~~
 
-Clock tree
-----------
+The top routes signals on M2 to M7 and carries the supply on M1, M2, M5, M8 and M9. A bank's abstract covers M1 to M6 over the whole bank, with its signal pins on M5 along the pin edge (0.384 um deep) and its supply pins on M6, so top signals cross a bank only on M7, except in one strip. The abstract leaves M6 open in the 1.152 um (18 M6 tracks) next to the pin edge, where the bank has no M6 shape within the minimum spacing, and there a top net that reaches the edge on another M5 track than its pin's turns on M6 onto the pin. ``make bank-views`` cuts the abstract's M6 obstruction back only after ``flow/bank/pin_strip.py`` has found the strip empty in the routed bank, and fails otherwise (``make bank-pin-strip-bad`` shows it failing on a strip of 1.3 um, which takes in the bank's topmost M6 wire).
 
-The ``clk`` pin stands at the middle of the north edge, over bank 5. Its wire crosses the bank on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). The tree builder grows the register tree from that buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``): top run 7 had one leaf at 90.6 um, whose far clock pin read 67 ps against the 60 ps limit at TT, and top run 8's tree needed no split (46.1 um).
-
-A bank's flip-flops are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS. The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of that range, 164.5 ps. A bank that arrives early gets buffers in series before its pin. The register tree would be delayed at its root if the banks arrived late on average. ``reg_clk`` has its own small tree from its pin.
-
-.. list-table:: Clock arrival at SS after the tree, top run 4 (placement parasitics)
+.. list-table:: Layers, release run
    :header-rows: 1
 
-   * - Sinks
-     - Pins
-     - Arrival (ps)
-   * - clk registers of the top, mean
-     - 7,522
-     - 507.4
-   * - Bank clock pins
-     - 8
-     - 335.4 to 361.4
-   * - Clock gates
-     - 256
-     - 398.4 to 462.1
+   * - Layer
+     - In the spine and channels
+     - Over a bank
+   * - M1, M2
+     - supply rails, and signals from M2
+     - bank only
+   * - M3 to M5
+     - signals, M5 supply straps
+     - bank only
+   * - M6
+     - signals, except the 1.08 um along each bank's pin edge
+     - bank, and top nets in the 1.152 um strip along the pin edge
+   * - M7
+     - signals, north pins
+     - top signals (8,140.9 um of M7 wire in the whole top)
+   * - M8, M9
+     - supply grid
+     - supply grid
+   * - Pad
+     - none
+     - none
 
-The target for the bank pins was 345.0 ps, the mean register arrival before timing repair less 164.5 ps. The chains took 0 to 3 delay buffers each and met it within 16.4 ps.
+Keep-out around the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO after routing
------------------
+The chip routes nothing over the L on M1 to M9, since the block's M8 and M9 grid spans all of it, and uses the Pad layer above it only for the bumps that meet the M9 straps at the sites given under Power hookup. On the edges that carry pins (the west edge, the north edge and both edges of the notch) the chip keeps its rows and any neighbour's shapes 2.16 um from the block, as the top does at a bank's pin edge, because a net that arrives on another track than its pin's needs room to turn outside the edge. Elsewhere a neighbour may abut the L. The M9 straps run from y = -0.009 to 324.819 um, so they reach 0.009 um past the south edge, and a neighbour abutting the south edge must keep its M9 clear of that strip.
 
-``make top-eco`` (``flow/top/eco.tcl``) makes the top's last repairs on the finished database. It reads the filled database of the route with both corners and the extracted parasitics of the final report, and then:
-
-- with ``ECO_VT_SWAP`` set, first repairs hold by threshold-voltage swaps (``flow/top/eco_vt_swap.tcl``): each cell on the worst hold path of an endpoint under ``ECO_HOLD_MARGIN``, the launching flip-flop included and the capturing one not, is tried one step slower (SLVT to LVT, LVT to RVT) where the slower cell has the same outline and pin shapes, and the swap is kept where the endpoint's hold grows and setup on the cell's output stays at or above the flow's setup margin of 20 ps. No cell moves and no wire changes;
-- writes the database as it stands, with no route, when no hold slack is negative and every pin's slew and capacitance lie within the repair's margin; otherwise goes on with the steps below;
-- repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
-- repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
-- places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved and the nets that the route left with violations (the shorts at the bank pins), on new guides; the ``clk`` pin's net, if it is among them, gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
-- fills the rows again. Its result is the fill database of the flow variant ``eco``, from which the stock final report extracts the parasitics again and the GDS is merged.
-
-An empty ``ECO_SLEW_MARGIN`` or ``ECO_HOLD_MARGIN`` leaves that repair out. Only the nets that the repair makes or splits are timed on their global routes, and the others keep their extracted parasitics. The flow's extraction and the sign-off's gave the same worst hold slack in top run 4 (-10.4 ps), so the margins cover the new nets alone.
-
-The nets that the last route left with violations lose their wires, since the router, ripping them up itself, finds their pins without an access point (``DRT-1231``) and stops. The nets with a non-default rule (the roots of the gated clock trees and the north pin nets) keep their wires and lose the rule: read back from the database, the rule's spacing applies to their pin access on M1 and M2 as well, which gave about 1,650 violations against the rails that the router could not clear (top run 4). Routing those 704 nets afresh, as a first version of the stage did, made most of its work: on top run 5b the router's first pass left 1,419 violations and took 85 minutes, and the trial was stopped in the second. Their wires were routed to the rule, and the sign-off holds every net to the LEF's spacing.
-
-On top run 6 the stage routed the 11 nets of the route's 14 shorts again (42 minutes at 6 threads), and the router ended with the same 14 shorts. On top run 8 its buffering repair of hold added 14 cells, and the incremental router stopped on a neighbouring flip-flop's pin without an access point (``DRT-1231``); the swaps then took hold at FF from -3.8 to +4.5 ps with 14 flip-flops moved from LVT to RVT, and the stage wrote the database without a route (runs/cqm_top_route.rst). The buffering and rerouting steps have not yet finished on any database.
+The notch's blockage and obstructions are the floorplan's own and mark space that the block does not use. An abstract of the block written for the chip must leave the notch open on every layer, so that the transmit block can be placed and routed there.
 
 Pins
 ----
 
-Each edge carries one group of ports, with pins on one layer.
+Each edge carries one group of ports, with pins on one layer. Pins are 0.5 um long, reach into the block from the edge, and are given by the centre of their shape.
 
 .. list-table:: Edges
    :header-rows: 1
@@ -259,11 +253,11 @@ North edge
    * - 1 to 43
      - banks 3 and 4
      - ``reg_rst_n``, ``reg_clk``, ``reg_req``, ``reg_wr``, ``reg_ack``, ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to ``reg_wdata[21]``
-     - 103.440 to 111.504
+     - 102.800 to 110.864
    * - 44 to 86
      - banks 4 and 5
      - ``reg_wdata[22]`` to ``reg_wdata[31]``, ``reg_rdata[0]`` to ``reg_rdata[31]``, ``rst_n``
-     - 213.456 to 221.520
+     - 213.264 to 221.328
    * - 87
      - none
      - ``clk``
@@ -271,16 +265,442 @@ North edge
    * - 88 to 124
      - banks 5 and 6
      - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to 17
-     - 324.048 to 330.960
+     - 324.240 to 331.152
    * - 125 to 162
      - banks 6 and 7
      - ``scan_in[i]`` and ``scan_out[i]`` for i from 18 to 36
-     - 433.936 to 441.040
+     - 434.640 to 441.744
+
+Power hookup
+------------
+
+The block is fed from bumps on its M9 straps. VDD and VSS each have an M9 strap every 10.8 um, and the bump sites lie on a 43.2 um grid, one VDD column on every fourth VDD strap and the VSS sites halfway between the VDD rows, on the VSS strap 18.4 um east of each VDD column. A site is a 16 um pad centred on its strap. The sign-off's static drop check feeds each rail at the sites with an ideal supply, at points 2 um apart along the strap's centre line over the pad, and the figures below hold only for bumps on these sites.
+
+.. list-table:: Bump sites (``signoff/cqm_top.bumps.toml``, release run's floorplan)
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x)
+     - Rows (y of the pad centre)
+     - Sites
+     - Source points
+   * - VDD
+     - 8.226 + 43.2k for k from 0 to 12, with columns 8 to 12 over the north arm only
+     - 21.6 + 43.2j for j from 0 to 7
+     - 89
+     - 650
+   * - VSS
+     - 26.626 + 43.2k for k from 0 to 11, with columns 7 to 11 over the north arm only
+     - 43.2 + 43.2j for j from 0 to 6
+     - 69
+     - 552
+
+A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off the block and joins at 4 points, and the lowest VDD row over the north arm (y = 151.2) at 6, because the north arm's straps start at y = 147.0. ``make top-bumps`` writes the file from the floorplan database with a bump pitch of 43.2 um (``TOP_BUMP_PITCH_UM``) and must be run again whenever the outline or the M9 grid changes. A pad that lies over fewer than 4 points of its strap is no site.
+
+.. list-table:: M8 and M9 grid (``flow/top/pdn.tcl``, release run's database)
+   :header-rows: 1
+
+   * - Layer
+     - Rail
+     - Width
+     - Pitch
+     - Strap centres
+     - Extent
+   * - M9, vertical
+     - VSS
+     - 1.6
+     - 10.8
+     - x = 5.026 + 10.8k, 51 straps
+     - full height west of x = 327, from y = 147.0 east of it
+   * - M9, vertical
+     - VDD
+     - 1.6
+     - 10.8
+     - x = 8.226 + 10.8k, 50 straps
+     - as VSS
+   * - M8, horizontal, top grid
+     - VSS
+     - 1.6
+     - 10.8
+     - y = 2.0 + 10.8k
+     - spine, channels and egress channel
+   * - M8, horizontal, top grid
+     - VDD
+     - 1.6
+     - 10.8
+     - y = 5.2 + 10.8k
+     - as VSS
+   * - M8, horizontal, bank grid
+     - VSS, then VDD 5.4 um above
+     - 1.6
+     - 10.8
+     - VSS 3.675 um above the lower edge of an R0 bank, 1.185 um above that of an MX bank
+     - over each bank, between its M6 supply pairs
+
+With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
+
+The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail.
+
+.. list-table:: Static drop, release run (estimates, see below)
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - VDD
+     - VSS
+     - Share of 3%
+   * - ``cqm_bank`` sign-off
+     - its 91 supply pin shapes a rail on M6
+     - 0.344% (2.41 mV at ``u_port_ram.u_ram2``)
+     - 0.508% (3.56 mV at a clock buffer)
+     - 1%
+   * - ``cqm_top`` sign-off
+     - the M9 bump sites above
+     - 1.668% (11.7 mV at a leaf clock buffer in the spine, x = 191.6)
+     - 1.332% (9.32 mV at the clock root's first buffer, x = 267.8)
+     - 2%
+   * - Both levels, ``make ir-sum``
+     - 
+     - 2.013%
+     - 1.840%
+     - 3%
+
+Both drops are estimates. The bank's analysis draws each SRAM at the power that the bank's limits give it for the drop (1.1 mW for a flow-table macro and 0.7 mW for a port-table macro, at one read per cycle) in place of a current from an SRAM model, and the top's analysis draws each bank's power at one node of the bank's supply pins (record "cqm_top against the bank's own views", Run 5). The sum adds the worst node of each level wherever it lies, so it bounds the drop at any flip-flop of a bank.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Place
+     - Period
+   * - ``clk``
+     - M7, north edge
+     - x = 272.528, above the middle of bank 5
+     - 941 ps, and 10 ns in shift
+   * - ``reg_clk``
+     - M7, north edge
+     - x = 102.992, above the channel between banks 3 and 4
+     - 5.0 ns, asynchronous to ``clk``, and 10 ns in shift
+
+The ``clk`` pin's wire crosses bank 5 on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). Its global route is replaced by one M7 column (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5. The tree builder grows the register tree from the root buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``). The release run's tree needed no split, nor did top run 8's (46.1 um).
+
+A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. ``reg_clk`` has its own small tree from its pin.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of the port's clock at the block's port registers (Port budgets), so the chip's clock tree must clock the leaf partition and the transmit block at the mean arrival at those registers in the table below, and the register requester at that of ``reg_clk``, rather than at the pins.
+
+The figures were measured for this manual on the release run's final top database with its extracted parasitics and the bank's slow and fast Liberty views of the same run. OpenROAD 26Q2 read them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reported ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. Without the derate the late mean over the clk port registers at SS is 397.6 ps, against the 398.1 ps that the sign-off's clocks check takes as the mean arrival of its 418 port registers. That check reads a port skew of 29.3 ps against a limit of 47.05 ps (release run).
+
+.. list-table:: Clock arrival at the top's registers, min to max (mean), measured on the release run's database
+   :header-rows: 1
+
+   * - Sinks
+     - Clock pins
+     - SS early (ps)
+     - SS late (ps)
+     - FF early (ps)
+     - FF late (ps)
+   * - Credit lane input registers (``crd_valid``, ``crd_data``)
+     - 136
+     - 375.4 to 397.0 (389.2)
+     - 426.2 to 453.3 (443.8)
+     - 238.4 to 259.5 (253.4)
+     - 270.1 to 295.8 (288.2)
+   * - ``crd_ready`` registers and reset stages
+     - 11
+     - 368.2 to 386.4 (379.7)
+     - 419.3 to 439.5 (432.0)
+     - 236.6 to 249.3 (243.5)
+     - 268.6 to 283.6 (276.2)
+   * - Egress registers (``msg_valid``, ``msg_data``) and reset stages
+     - 267
+     - 345.1 to 383.7 (354.3)
+     - 392.4 to 437.6 (403.5)
+     - 219.7 to 249.3 (227.1)
+     - 249.0 to 283.6 (257.9)
+   * - Register port inputs (``reg_clk``)
+     - 45
+     - 187.1 to 200.1 (191.7)
+     - 211.6 to 226.3 (216.9)
+     - 117.0 to 127.2 (120.3)
+     - 132.2 to 143.7 (136.0)
+   * - Register port outputs (``reg_clk``)
+     - 31
+     - 186.7 to 197.2 (191.4)
+     - 211.0 to 222.9 (216.5)
+     - 116.6 to 123.7 (119.9)
+     - 131.6 to 139.6 (135.4)
+   * - Every clk register of the top
+     - 7,467
+     - 345.1 to 402.1 (371.8)
+     - 392.4 to 460.1 (424.4)
+     - 219.7 to 259.5 (238.1)
+     - 249.0 to 295.8 (270.8)
+   * - Every reg_clk register of the top
+     - 80
+     - 186.7 to 200.1 (191.7)
+     - 211.0 to 226.3 (216.8)
+     - 116.6 to 127.2 (120.2)
+     - 131.6 to 143.7 (135.8)
+
+The bank's flip-flops are reached through the view's clock tree path, so their arrival is the pin's arrival plus that path, an estimate that rests on the bank's timing view.
+
+.. list-table:: Clock arrival at the bank pins (measured on the release run's database) and at the bank's flip-flops (estimate)
+   :header-rows: 1
+
+   * - Pin
+     - SS early, late (ps)
+     - FF early, late (ps)
+     - Flip-flops, SS late (ps)
+     - Flip-flops, FF early (ps)
+   * - ``u_bank0/clk``
+     - 259.4, 292.9
+     - 166.0, 187.3
+     - 435.3 to 479.5
+     - 262.2 to 296.9
+   * - ``u_bank1/clk``
+     - 238.5, 269.2
+     - 149.3, 168.4
+     - 411.6 to 455.8
+     - 245.5 to 280.2
+   * - ``u_bank2/clk``
+     - 231.2, 260.4
+     - 141.0, 158.4
+     - 402.8 to 447.0
+     - 237.2 to 271.9
+   * - ``u_bank3/clk``
+     - 271.6, 306.6
+     - 176.1, 198.6
+     - 449.0 to 493.2
+     - 272.3 to 307.0
+   * - ``u_bank4/clk``
+     - 239.5, 270.2
+     - 149.9, 169.1
+     - 412.6 to 456.8
+     - 246.1 to 280.8
+   * - ``u_bank5/clk``
+     - 228.7, 257.4
+     - 138.4, 155.3
+     - 399.8 to 444.0
+     - 234.6 to 269.3
+   * - ``u_bank6/clk``
+     - 234.2, 264.0
+     - 144.9, 163.0
+     - 406.4 to 450.6
+     - 241.1 to 275.8
+   * - ``u_bank7/clk``
+     - 246.0, 277.6
+     - 155.2, 174.9
+     - 420.0 to 464.2
+     - 251.4 to 286.1
+
+Banks 0 and 3 arrive latest. Their chains, 236.7 and 236.1 um long, took no delay buffer.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously at the pins. Each enters a reset synchronizer of two of the kit's asynchronous-reset flip-flops, kept off the scan chains, and every other flip-flop resets synchronously, so the clock of the domain must run while its reset is held (Kokand-CQM specification, Resets).
+
+.. list-table:: Reset behaviour at the pins
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Path after the synchronizer
+     - Outputs while asserted
+     - Constraint at the pin
+   * - ``rst_n``
+     - ``clk``
+     - one stage at the top, copied for the top's logic and for each bank's ``rst_n`` port, then the top's second stage or the bank's input register, so the top and every bank leave reset on the same edge
+     - ``crd_ready`` and ``msg_valid`` low from the moment the pin falls, until the last stage has released
+     - ``set_max_delay`` 941 ps without clock latency, no hold check
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - none
+     - ``reg_ack`` low from the moment the pin falls
+     - ``set_max_delay`` 5,000 ps without clock latency, no hold check
+
+Read from the RTL of the reset control and not simulated, the release of ``rst_n`` reaches the top's logic and every bank at the fourth rising edge of ``clk`` after the pin rises (two edges in the synchronizer and two stages). The tables keep their contents through either reset.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 37 chains, each with its input and output pins side by side on the north edge. In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. No chain crosses a clock domain or holds a synchronizer flip-flop.
+
+.. list-table:: Chains, release run (flow logs of both levels)
+   :header-rows: 1
+
+   * - Ports
+     - Domain
+     - Chains
+     - Flip-flops per chain
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``, the top's own flip-flops
+     - 4
+     - 1,866, 1,866, 1,866, 1,865
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``reg_clk``, the register port
+     - 1
+     - 76
+   * - ``scan_in[4b+8:4b+5]``, ``scan_out[4b+8:4b+5]``
+     - ``clk``, bank b's chains 0 to 3
+     - 4 a bank, 32 in all
+     - 527
+
+Flip-flops are swapped to scan flip-flops (SDFH) after floorplanning and stitched after global placement (``flow/common/scan_stitch.tcl``). The stitch groups the flip-flops by the clock port behind their clock pin, traced through buffers, inverters and clock gates, and leaves out the register port's synchronizers (``SCAN_SKIP_INSTANCES``). The reset synchronizers are not SDFH and stay out as well. Within a domain the flip-flops are sorted by x and cut into equal vertical stripes, one a chain, chain 0 the westmost. Each stripe is walked in bands 2.16 um tall from north to south, west to east and east to west in turn, so that every link joins neighbours. A bank stitches its own four chains the same way, and the top wires them straight to their ports. Each link drives the next scan input from QN, so a chain of odd length returns its pattern inverted.
+
+``make scan-shift-top`` checks the chains on the routed netlists of both levels. Icarus Verilog shifts a random pattern through every chain with ``scan_en`` at 1, both clocks on one 10 ns clock and every other input at 0, and each chain must return the pattern on its ``scan_out`` after as many cycles as it has flip-flops, while the chain lengths must add up to the scan flip-flops of the design. It passes on all 37 chains in the release run.
+
+Port budgets
+------------
+
+The block's port budgets are counted from the mean arrival of the port's clock at its port registers. Every input is driven by a BUFx2 (RVT) and every output loaded with 5 fF. In shift mode every port keeps its functional budget except the scan ports.
+
+.. list-table:: Block ports (``signoff/cqm_top.limits.toml``, ``signoff/cqm_top.toml``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``crd_valid``, ``crd_data``
+     - ``clk``
+     - 425, 0
+     - 
+   * - ``crd_ready``
+     - ``clk``
+     - 
+     - 425, 0
+   * - ``msg_valid``, ``msg_data``
+     - ``clk``
+     - 
+     - 375, 0
+   * - ``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 2,000, 0
+     - 
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 
+     - 2,000, 0
+   * - ``scan_en``
+     - ``clk``
+     - 425, 0 (4,000, 0 in shift)
+     - 
+   * - ``scan_in``, ``scan_out`` (chain 4 on ``reg_clk``)
+     - ``clk``
+     - 100, 0 (4,000, 0 in shift)
+     - 100, 0 (4,000, 0 in shift)
+
+Every signal port of ``cqm_bank`` meets a register on both sides, and the cycle less 30 ps of uncertainty is split at the bank's pin, 600 ps outside and 311 ps inside (Kokand-CQM specification, Partition port budgets). The budgets count from the mean clock arrival at the bank's port registers. Every input is driven by a BUFx4 (RVT) and every output loaded with 10 fF.
+
+.. list-table:: Partition ports (``signoff/cqm_bank.toml``, ``[[timing.port]]``)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - every signal port of ``cqm_bank``
+     - func
+     - 600, 0
+     - 600, 0
+   * - every signal port of ``cqm_bank``
+     - shift
+     - 6,000, 0
+     - 6,000, 0
+
+The bank's timing model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is built and signed off against the bank's abstract and one Liberty view a corner (slow, typical, fast), which ``make bank-views`` writes from the routed bank with ``write_timing_model``, in a session with only that corner's Liberty, from the functional constraints with the extracted parasitics, a propagated clock, no driving cell and zero source latency. A view holds:
+
+- a setup and a hold arc at ``clk`` for every input,
+- a clock-to-output arc for every output except ``cfg_rdata[27]`` to ``cfg_rdata[29]``, which are tied low and have none,
+- the clock tree path from ``clk`` to the bank's flip-flops and SRAMs, as a minimum and a maximum.
+
+The view leaves out the bank's internal paths, which only the bank's own sign-off times (setup +9.3 ps at SS and hold +7.5 ps at FF, release run), and the shift mode at the top reads the same functional views. Two limits of the kit hold at both levels. The SRAMs (``fakeram_256x64``, ``fakeram7_256x34``) have a typical view only, which every corner reads with a derate of 10% each way (0.90 early, 1.10 late) in place of corner data. The kit has one set of extraction rules, which every corner reads, so wire delays do not move with the corner (wire capacitance 39.05 pF at SS and at FF in the bank, 63.35 pF in the top, release run).
+
+The following figures are therefore estimates:
+
+- every path that starts or ends at an SRAM, in the bank's sign-off and in the flat timing of both levels,
+- every figure of the top that crosses a bank pin or a bank's clock tree path, such as the bank flip-flop arrivals above and the top's sign-off slack on paths into and out of the banks,
+- the static drop of both levels and their sum (Power hookup),
+- the spread between the corners, which covers the cells alone.
+
+Second scheduler core
+---------------------
+
+The second scheduler core is the same database placed again, in MY, so the block serves in R0 and MY. Its notch then lies at the southwest, and when the two cores stand side by side the two notches face each other across the space of the transmit block. MX and R180 would turn the notch to the north, away from the transmit block, and put the clock, reset, register and scan pins on the south edge. An abstract of the block for the chip must state ``SYMMETRY Y`` so that the chip's placer accepts MY. In the chip's coordinates the mirrored core's lower banks stand in MY and its upper banks in R180, while the block's database is unchanged.
+
+Timing, insertion delays and the port budgets carry over unchanged, since the cells and wires are the same. What changes is every x coordinate, which becomes 545 - x:
+
+.. list-table:: The block in MY
+   :header-rows: 1
+
+   * - Item
+     - R0
+     - MY
+   * - Notch
+     - x from 327 to 545, y from 0 to 146
+     - x from 0 to 218, y from 0 to 146
+   * - Credit lanes
+     - west edge, lane 0 at the north
+     - east edge (x = 545), lane 0 at the north, same y
+   * - North edge
+     - register port west of ``clk``, scan east of it, each channel west to east as listed
+     - scan west of ``clk`` (x from 103.256 to 220.760), register port east of it (x from 323.672 to 442.200), every channel in reverse order
+   * - ``clk``, ``reg_clk``
+     - x = 272.528, x = 102.992
+     - x = 272.472, x = 442.008
+   * - Message lanes of banks 3 to 7
+     - notch north edge, bank 3 at the west end, ``msg_valid`` first from the west
+     - notch north edge, bank 3 at the east end (x from 216.332 down to 174.476), ``msg_valid`` first from the east
+   * - Message lanes of banks 0 to 2
+     - notch west edge (x = 327)
+     - notch east edge (x = 218), same y, bank 0 at the north
+   * - M9 straps
+     - VSS at x = 5.026 + 10.8k, VDD 3.2 um east of each
+     - VSS at x = 10.774 + 10.8k, VDD 3.2 um west of each
+   * - VDD bump columns
+     - x = 8.226 + 43.2k
+     - x = 18.374 + 43.2k
+   * - VSS bump columns
+     - x = 26.626 + 43.2k, 18.4 um east of a VDD column
+     - x = 43.174 + 43.2k, 24.8 um east of a VDD column
+
+Because VSS lies on the other side of each VDD strap, the mirrored core's VSS columns stand 24.8 um east of its VDD columns rather than 18.4, and no shift of the block lines both rails up with the sites of the first core. The chip's bump map over the second core must therefore be the mirror of the first core's. The static drop figures hold for the mirrored core only on those mirrored sites, and no drop analysis of the block in MY has been run. Bump rows keep their y, so both cores stand at the same height against the chip's bump rows.
+
+The mirrored pins cannot all lie on routing tracks. The block's vertical pins stand on its M5 tracks (x = 0.012 + 0.048n) and M7 tracks (x = 0.016 + 0.064n), and 545 um is 0.008 um past a whole number of M5 pitches and 0.040 um past a whole number of M7 pitches. With the chip's tracks at the same offsets, a block in R0 whose lower-left x is a multiple of 0.192 um has both sets on the chip's tracks. In MY the M5 pins of the notch's north edge need a lower-left x of 0.016 um modulo 0.048 and the M7 pins of the north edge one of 0.056 um modulo 0.064, which no x meets, so one of the two sets lies 0.008 um off the chip's tracks. Before the second core is placed, either the chip's router is shown to reach that set off its tracks, or the block's vertical pins are placed on a grid that holds in both orientations. The horizontal pins (M4, on the west edge and the notch's west edge) keep their y and stay on tracks.
+
+ECO after routing
+-----------------
+
+``make top-eco`` (``flow/top/eco.tcl``) makes the top's last repairs on the finished database. It reads the filled database of the route with both corners and the extracted parasitics of the final report, and then:
+
+- with ``ECO_VT_SWAP`` set, first repairs hold by threshold-voltage swaps (``flow/top/eco_vt_swap.tcl``): each cell on the worst hold path of an endpoint under ``ECO_HOLD_MARGIN``, the launching flip-flop included and the capturing one not, is tried one step slower (SLVT to LVT, LVT to RVT) where the slower cell has the same outline and pin shapes, and the swap is kept where the endpoint's hold grows and setup on the cell's output stays at or above the flow's setup margin of 20 ps. No cell moves and no wire changes;
+- writes the database as it stands, with no route, when no hold slack is negative and every pin's slew and capacitance lie within the repair's margin; otherwise goes on with the steps below;
+- repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
+- repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
+- places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved and the nets that the route left with violations (the shorts at the bank pins), on new guides; the ``clk`` pin's net, if it is among them, gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
+- fills the rows again. Its result is the fill database of the flow variant ``eco``, from which the stock final report extracts the parasitics again and the GDS is merged.
+
+An empty ``ECO_SLEW_MARGIN`` or ``ECO_HOLD_MARGIN`` leaves that repair out. Only the nets that the repair makes or splits are timed on their global routes, and the others keep their extracted parasitics. The flow's extraction and the sign-off's gave the same worst hold slack in top run 4 (-10.4 ps), so the margins cover the new nets alone.
+
+The nets that the last route left with violations lose their wires, since the router, ripping them up itself, finds their pins without an access point (``DRT-1231``) and stops. The nets with a non-default rule (the roots of the gated clock trees and the north pin nets) keep their wires and lose the rule: read back from the database, the rule's spacing applies to their pin access on M1 and M2 as well, which gave about 1,650 violations against the rails that the router could not clear (top run 4). Routing those 704 nets afresh, as a first version of the stage did, made most of its work: on top run 5b the router's first pass left 1,419 violations and took 85 minutes, and the trial was stopped in the second. Their wires were routed to the rule, and the sign-off holds every net to the LEF's spacing.
+
+On top run 6 the stage routed the 11 nets of the route's 14 shorts again (42 minutes at 6 threads), and the router ended with the same 14 shorts. On top run 8 its buffering repair of hold added 14 cells, and the incremental router stopped on a neighbouring flip-flop's pin without an access point (``DRT-1231``); the swaps then took hold at FF from -3.8 to +4.5 ps with 14 flip-flops moved from LVT to RVT, and the stage wrote the database without a route (runs/cqm_top_route.rst). The buffering and rerouting steps have not yet finished on any database.
 
 Pin-order file
 --------------
 
-The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from the placed database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. The tables above follow that file.
+The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from a database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. The tables above follow that file as read from the release run's final database.
 
 .. list-table:: Columns of the pin-order file
    :header-rows: 1
