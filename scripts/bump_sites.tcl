@@ -1,6 +1,7 @@
 # Bump sites of the top and the source points of each rail under them, for the static drop
-# check of the sign-off configuration. Each rail has a bump on every second of its M9 straps,
-# BUMP_PITCH_UM apart along it (BUMP_STRAP_PITCH_UM is the grid's M9 pitch), VSS bumps halfway between VDD bumps in both directions. A bump
+# check of the sign-off configuration. Each rail's bump columns stand 2 x BUMP_STRAP_PITCH_UM apart
+# from its westmost M9 strap, VSS columns one BUMP_STRAP_PITCH_UM further on, and its bumps
+# BUMP_PITCH_UM apart along a column, VSS rows halfway between VDD rows. A bump
 # is a 16 um pad over its strap, which it joins along 16 um: the points lie on the strap's
 # centre line, 2 um apart, over the part of the pad that lies on the strap's wires.
 #   BUMP_ODB: a database with the top's grid; BUMP_TOML: the file to write
