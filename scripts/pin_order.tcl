@@ -1,4 +1,5 @@
-# usage: openroad -no_init -exit scripts/pin_order.tcl (PIN_ORDER_DB and PIN_ORDER_CSV override the paths)
+# usage: openroad -no_init -exit scripts/pin_order.tcl (PIN_ORDER_DB and PIN_ORDER_CSV override the paths,
+# and PIN_ORDER_EDGES, e.g. "notch_north notch_west", limits the file to those edges)
 set database build/cqm_top/placed.odb
 set output build/cqm_top/pin_order.csv
 if {[info exists ::env(PIN_ORDER_DB)]} {
@@ -68,9 +69,18 @@ if {$stray} {
 }
 
 # upright edges are read from north to south, the others from west to east
+set written [lsort [dict keys $found]]
+if {[info exists ::env(PIN_ORDER_EDGES)] && $::env(PIN_ORDER_EDGES) ne ""} {
+  set written $::env(PIN_ORDER_EDGES)
+}
+foreach edge $written {
+  if {![dict exists $found $edge]} {
+    error "no pins on edge $edge"
+  }
+}
 set stream [open $output w]
 puts $stream "edge,position,port,layer,x_um,y_um"
-foreach edge [lsort [dict keys $found]] {
+foreach edge $written {
   set order [expr {$edge in {west notch_west east} ? "-decreasing" : "-increasing"}]
   set position 0
   foreach item [lsort -real $order -index 0 [dict get $found $edge]] {

@@ -1,0 +1,78 @@
+Kokand-CQM hand-off: ``make handoff`` on the signed-off databases
+=================================================================
+
+The hand-off folder ``build/handoff`` holds every view that chip integration takes of both levels: the GDS of ``cqm_top`` and ``cqm_bank``, the bank's abstract and its Liberty views at SS, TT and FF, a timing and a physical netlist of each level, the flow's SPEF of each level, the SDC of each level and mode, the flat timing reports, the pin-order files of the west edge and of the notch, and ``manifest.csv``. It was written on 24 December 2026 (04:38 to 04:51 UTC) by::
+
+    make handoff HANDOFF_BANK_RUN=build/signoff/cqm_bank_release HANDOFF_TOP_RUN=build/signoff/cqm_top_release
+
+at commit ``bdd0d6656364641c53e36b7d723c76f1ff27b789-dirty``. The tree then held uncommitted changes to ``Makefile``, ``scripts/pin_order.tcl``, ``scripts/signoff_steps.sh``, ``flow/top/eco.tcl`` and ``flow/top/top.mk``, and the new ``flow/handoff.mk``, ``scripts/handoff.py`` and ``scripts/handoff_netlists.tcl``. None of them changes a database or a view's source, and the manifest was last written after the final change to the hand-off scripts. The two sign-off runs are ordinary runs (not ``--release``) of the current databases, both with verdict PASS.
+
+Staleness rule
+--------------
+
+Before anything is written, and again before the manifest is written, ``scripts/handoff.py`` compares the sources with each level's ``report.json``. The report must exist, be of its level, read ``PASS`` and list no check as not run (runs with ``--only`` or ``--early`` read ``PARTIAL``). Every source that a view is taken from must be among the report's inputs with the same SHA-256: the ODB and GDS of each level, the SDC of each mode, and the bank's abstract, Liberty views and GDS as the top's run read them (``[[macro]]`` of ``signoff/cqm_top.toml``). The bank GDS that the top read must equal the one that the bank's run judged. Because sign-off extracts its own parasitics, a SPEF is accepted only if a flow result folder of its level holds the judged database as ``6_final.odb`` beside a ``6_final.spef`` of the same content, written after it. The rule is on content, so a file that is only touched stays valid.
+
+``make handoff-bad`` runs the same test on spoilt inputs, and each case failed with exit code 1 as it must (``build/handoff_work/bad``)::
+
+    stale: build/handoff_work/bad/final.gds: SHA-256 differs from the one that build/signoff/cqm_top_release judged
+    missing: build/handoff_work/bad/no_run/report.json (no sign-off run of cqm_top)
+    stale: build/handoff_work/bad/partial_run/report.json: verdict PARTIAL, checks not run: 1, so no SIGNOFF PASS
+    FAIL handoff: build/handoff_work/bad/unmerged.gds lacks the bank's cells: cell cqm_bank is empty; ...
+    handoff: merged into build/handoff_work/bad/merged.gds, which holds every cell
+
+The first case is a copy of ``build/cqm_top/final.gds`` with one byte added, the last a copy whose ``cqm_bank`` cell was cleared. ``build/cqm_top/final.gds`` holds the bank's cell with exactly the shapes and instances of the bank's own GDS, so it was handed off unchanged.
+
+Flat timing
+-----------
+
+The four sessions of ``scripts/flat_timing.tcl`` read the handed-off timing netlists and SPEF files, with the same settings as ``make flat-timing`` (``build/handoff_work/flat_timing``, about 12 minutes at 4 threads). From ``timing/flat_timing_summary.txt``::
+
+    worst setup slack func/slow: 9.3 ps
+    worst hold slack func/slow: 27.1 ps
+    PASS flat_timing func/slow
+    worst setup slack func/fast: 233.8 ps
+    worst hold slack func/fast: 4.5 ps
+    PASS flat_timing func/fast
+    worst setup slack shift/slow: 355.1 ps
+    worst hold slack shift/slow: 27.1 ps
+    PASS flat_timing shift/slow
+    worst setup slack shift/fast: 610.8 ps
+    worst hold slack shift/fast: 4.5 ps
+    PASS flat_timing shift/fast
+
+Every session had no unannotated driver of a loaded net. The worst setup path at SS is ``u_coalesce.match_target[1][1]`` inside each of the eight banks (+9.34 ps). The release run's record gives the same figures for ``make flat-timing``.
+
+Manifest
+--------
+
+``manifest.csv`` has one line per file, with its size, SHA-256, level, view, source, sign-off run and commit. Trimmed to the first 16 digits of the checksum, with ``build/signoff/`` left out of the run folders::
+
+    bank_views/cqm_bank.lef              38876  74cccf08ee52f1c8  cqm_top_release PASS; cqm_bank_release PASS
+    bank_views/cqm_bank_fast.lib        147222  42904328ab0e93d7  cqm_top_release PASS; cqm_bank_release PASS
+    bank_views/cqm_bank_slow.lib        147492  f354e03d4e379318  cqm_top_release PASS; cqm_bank_release PASS
+    bank_views/cqm_bank_typ.lib         147306  888b74ee7de60e3b  cqm_top_release PASS; cqm_bank_release PASS
+    gds/cqm_bank.gds                  40981918  9e1fc886a25bbd35  cqm_bank_release PASS
+    gds/cqm_top.gds                   96393322  ff367c3da8567b34  cqm_top_release PASS
+    netlist/cqm_bank.physical.v        6190016  736289fe4b70e8c6  cqm_bank_release PASS
+    netlist/cqm_bank.timing.v          2652212  35eede8fe8f1eee1  cqm_bank_release PASS
+    netlist/cqm_top.physical.v        10817122  7deadbcc1653f4b2  cqm_top_release PASS
+    netlist/cqm_top.timing.v           5295755  74d8ca682f2e05ec  cqm_top_release PASS
+    pin_order/leaf_west.csv               5561  c4a269163ec6ef48  cqm_top_release PASS
+    pin_order/transmit_notch.csv         12464  838f6439b3668847  cqm_top_release PASS
+    sdc/cqm_bank.func.sdc                 2590  58f8779613d13213  cqm_bank_release PASS
+    sdc/cqm_bank.shift.sdc                1738  b74a6ab8c8d65580  cqm_bank_release PASS
+    sdc/cqm_top.func.sdc                  4943  38fec14e8e3aacbc  cqm_top_release PASS
+    sdc/cqm_top.shift.sdc                 4266  5ab3766391811c19  cqm_top_release PASS
+    spef/cqm_bank.all_corners.spef    49795215  8d0d93245298329a  cqm_bank_release PASS
+    spef/cqm_top.all_corners.spef     58366360  210bb6dbae5ebec1  cqm_top_release PASS
+    timing/flat_timing_summary.txt         800  3098c12d34fb8f53  cqm_top_release PASS; cqm_bank_release PASS
+
+The eight flat timing reports (``timing/flat_{func,shift}_{SS,FF}.{setup,hold}.rpt``) follow the summary. The GDS, Liberty, abstract and SDC files carry the checksums that the sign-off reports recorded. The flow extracts once a level with the kit's one set of extraction rules, so each level has one SPEF for every corner. The bank's budgeted SDC is its func SDC, whose input and output delays of 600 ps from the mean clock arrival are the budgets that the top assumes at the bank's pins (Kokand-CQM specification, Partition port budgets). The pin-order files were read from ``build/cqm_top/final.odb``, with 144 pins on the west edge, and 165 on the notch's north edge and 99 on its west edge.
+
+Open points
+-----------
+
+- The SPEF has no checksum in either report, so it is tied to the judged database through the flow's result folders only. The bank's abstract and Liberty views are judged by the top's run, and are tied to the bank's database by their date alone.
+- Every SDC sources the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which the hand-off does not include.
+- The SRAM cells (``fakeram_256x64``, ``fakeram7_256x34``) are empty in both GDS files, since the kit has no layout for them.
+- In the top's GDS every standard cell and via cell that the top and the bank both use holds each of its shapes twice, once from the top's stream and once from the merged bank. The shapes are identical, and the sign-off's drc and lvs passed on this file.
