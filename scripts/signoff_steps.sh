@@ -32,11 +32,20 @@ finish() {
 # bank: routed, its views written, then signed off on its own
 step bank_build make NUM_CORES=$cores bank-final || finish
 step bank_views make NUM_CORES=$cores bank-views || finish
-step bank_signoff signoff run signoff/cqm_bank.toml -j $cores
+step bank_signoff signoff run signoff/cqm_bank.toml --record -j $cores
 
 # top: built against the bank's views, then signed off
 step top_build make NUM_CORES=$cores top-place top-cts top-grt top-route top-final top-eco || finish
-step top_signoff signoff run signoff/cqm_top.toml -j $cores
+step top_signoff signoff run signoff/cqm_top.toml --record -j $cores
+
+# The release bars compare each level with the figures that the runs above recorded, and
+# --record and --release don't go together, so they follow as runs of their own, beside
+# the project's checks.
+half=$(( (cores + 1) / 2 ))
+step bank_release signoff run signoff/cqm_bank.toml --release -j $half --out build/signoff/cqm_bank_release &
+bank_release=$!
+step top_release signoff run signoff/cqm_top.toml --release -j $half --out build/signoff/cqm_top_release &
+top_release=$!
 
 # the project's own checks on the routed databases and the sign-off outputs
 routed="CHECKS_BANK_ODB=build/cqm_bank/results/asap7/cqm_bank/base/6_final.odb CHECKS_TOP_ODB=build/cqm_top/final.odb"
@@ -48,4 +57,15 @@ step flat_timing make flat-timing
 step floorplan make top-check-floorplan bank-check-floorplan bank-check-routed bank-check-routed-bad
 step pin_strip make bank-pin-strip-bad
 step leaf_split make top-leaf-split-test
+
+for job in $bank_release $top_release; do
+  if wait $job; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+# the hand-off views, from the databases that the recorded runs judged
+step handoff make handoff
 finish

@@ -1,10 +1,11 @@
 include = ["signoff/cqm_top.limits.toml", "signoff/cqm_top.bumps.toml"]
 design = "design.json"
 
-# the bank's views come from its own build and the top's layout from make top-eco;
-# -D bank=FOLDER or -D top=FOLDER points at others
+# the bank's views come from its own build, its sign-off from its own run, and the top's
+# layout from make top-eco; -D bank=, bank_run= or top=FOLDER points at others
 [vars]
 bank = "build/cqm_bank/results/asap7/cqm_bank/base"
+bank_run = "build/signoff/cqm_bank"
 top = "build/cqm_top"
 
 [files]
@@ -16,6 +17,7 @@ gds = "$top/final.gds"
 name = "cqm_bank"
 lef = "$bank/cqm_bank.lef"
 gds = "$bank/cqm_bank.gds"
+report = "$bank_run/report.json"
 lib = { slow = "$bank/cqm_bank_slow.lib", typical = "$bank/cqm_bank_typ.lib", fast = "$bank/cqm_bank_fast.lib" }
 
 [[macro]]
