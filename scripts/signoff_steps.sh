@@ -67,5 +67,5 @@ for job in $bank_release $top_release; do
 done
 
 # the hand-off views, from the databases that the recorded runs judged
-step handoff make handoff
+step handoff make handoff handoff-bad
 finish
