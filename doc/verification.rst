@@ -16,7 +16,7 @@ Runs
    * - ``test=workload``
      - latency of each bank without contention; eight credits per cycle spread evenly with no register traffic; four per cycle into each bank in turn as the hot bank, with count-3 credits in groups such as X, X, X, Y over pending flows; the round-robin pick order from every pointer position; lane shares within one credit. Prints the FIGURE lines that the locked goals read.
    * - ``test=hot``
-     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer; in every bank, 600 triples of credits of one flow two rounds apart, beside single credits that keep about 36 entries allocated, so that the later credits merge into the entry that the first left open, read from its open bit or from the outcome of the group ahead, at entry places and slots that the lanes in turn spread; each triple must come out as one message of its sum; in every bank, 184 rounds in which a flow allocates within a group of four distinct flows behind three others, on one of four lanes, and merges again in the next group, each run of 46 rounds putting the entry on every place.
+     - one hot bank at a time with many distinct flows, so the coalescing buffer fills and groups wait; flows that reach 15; merges from the group ahead and into the entry being issued, at every buffer place; small and large held levels of the input buffer; in every bank, 600 triples of credits of one flow two rounds apart, beside single credits that keep about 36 entries allocated, so that the later credits merge into the entry that the first left open, read from its open bit or from the outcome of the group ahead, at entry places and slots that the lanes in turn spread; each triple must come out as one message of its sum; in every bank, 184 rounds behind a backlog of about 26 entries, each with two flows that allocate in consecutive groups of four: the second merges again in the next group, from the outcome of the group ahead, and the first merges twice more two and four cycles later, from its entry's own open bit, the first time from the slot it allocated from. Each run of 46 rounds puts both entries on every place, and the four runs take the slots in turn, so every slot allocates and merges at every entry. Each of the two flows must come out as one message of its sum.
    * - ``test=backpressure``
      - a lane streaming into a bank that pushes back while other lanes stream too; no credit lost or doubled.
    * - ``test=reg_rmw``
@@ -34,21 +34,49 @@ Runs
    * - ``test=random``, seeds 1 and 2
      - random credits with counts 0 to 3, random lane valids and occasional register traffic.
    * - ``test=input_drain``
-     - every bank in turn takes bursts of 80 to 87 credits and one of 150 over 64 flows, so that every credit allocates an entry of its own, the coalescing buffer fills and the input buffer backs up. Once the lanes are empty the input buffer drains four credits a take with nothing arriving, so its takes find every held count of the burst length's residue mod 4, down to 1, 2, 3 or 4 credits. Every credit must come out as a message of its own count, and the whole burst within its length plus 28 cycles. The run catches a mutant on the held count of two in bank 4's input buffer, which every other run missed in the top's mutant draw.
+     - every bank in turn takes bursts of 80 to 87 credits and one of 150 over 64 flows, so that every credit allocates an entry of its own, the coalescing buffer fills and the input buffer backs up. Once the lanes are empty the input buffer drains four credits a take with nothing arriving, so its takes find every held count of the burst length's residue mod 4, down to 1, 2, 3 or 4 credits. Every credit must come out as a message of its own count, and the whole burst within its length plus 28 cycles. The run catches a mutant on the held count of two in bank 4's input buffer, which every other run missed in the top's mutant draw. Then, in every bank, a burst of 74 credits fills the coalescing buffer and leaves about 30 credits held, and one credit a cycle follows, which keeps the held level since one entry is issued a cycle. Eight flow-table reads of the bank each take one issue slot and raise the held level by one, until the tokens run out at 36, so S7 takes groups with a credit arriving in S6 beside 30 to 35 held credits. Each credit must come out as a message of its own count, in order for its flow.
 
-The twelve runs took 36.9 s together in the sign-off command's bench check of the mutant run below, with a flow run on the machine's other cores (21 s before the hot run's triples and next-group rounds, on a machine without other load). The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
+The twelve runs took 41.3 s together in the bench check of the bank's sign-off run below and 37.6 s in the top's (``signoff run signoff/cqm_top.toml --only lock,design,bench -j 2``), both while other work kept a load of about 20 on the machine's 15 cores; the bank's check passed with a note that the runs took over 40 s. Run in turn under that load, two passes each, the bench before the held levels and the present next-group rounds took 41.0 s a pass and the present bench 41.0 s: the held levels add 0.9 s to ``test=input_drain``, and the next-group rounds, which no longer wait for each round's messages, save 0.7 s in ``test=hot``. No measurement on a machine without other load was possible (an earlier one gave 21 s, before the triples and the next-group rounds). The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
 
 Mutants
 -------
 
-The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the top it catches 30 of 30 over all modules and 19 of 20 in control logic, with this bench (``signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 3``, which passed in full; the draw before the triples and next-group rounds left survivors 2, 20, 22 and 93, the one before that 20, 22 and 93). At the bank it catches 28 of 30 and 19 of 20 with the same bench (``signoff run signoff/cqm_bank.toml --only lock,design,bench,gatesim,mutants,coverage -j 4``, which passed in full). The top's survivors of earlier draws, and what answers them:
+The sign-off command's mutant draw (``signoff run --only mutants``) passes at both levels. At the bank it catches 29 of 30 over all modules and 19 of 20 in control logic, one more mutant having been proved equivalent, with the present bench (``signoff run signoff/cqm_bank.toml --only lock,design,bench,mutants,coverage -j 3``, which passed in full); the survivors are numbers 20 and 96, described below. The draw before the held levels also left number 2. At the top it caught 30 of 30 over all modules and 19 of 20 in control logic with the bench before the held levels of ``test=input_drain`` and the present next-group rounds of ``test=hot`` (``signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 3``, which passed in full; the draw before the triples and next-group rounds left survivors 2, 20, 22 and 93, the one before that 20, 22 and 93). The top's draw has not been run again with the present bench. Survivors of earlier draws, and what answers them:
 
-- Entry 9's open bit in bank 0 cleared at allocation, and entry 28's closed at every merge in bank 4 (draw numbers 20 and 22), survived the earlier bench. The triples of ``test=hot`` catch both on the draw's mutated netlist, and the hot run passes with no mutant on. A trial on a copy of the RTL, not committed, put one fault at a time into bank 0 alone: the open bit cleared at an allocation, or at a merge, from each of the four slots into each of the 46 entries, and an allocation of each rank at each entry taken as the head by the group behind (552 faults). ``test=hot`` failed on 528 of them and passed on 24: 13 allocations and 11 merges, 19 of those 24 from slot 3. Those 24 are a weakness of the bench that remains; every one of the 184 head faults was caught.
-- The allocation of rank 1 at entry 0 taken as the entry at the head by the group behind (draw number 2), which random traffic caught in one draw and missed in the next, is caught by the rounds of ``test=hot`` that merge in the next group behind a group of four.
-- The inverted load condition of a bank's command-data register (draw number 93) survives, and no test at the ports can catch it: ``make formal-command-hold`` proves that the data it writes into a table are the design's in every table write, because the register block starts no access until the bank's done has come back, after its last write. It changes only the macros' write-data pins in cycles without a write, a case that the sign-off command sets aside only where its own analysis finishes, which it does not on this design.
+- Entry 9's open bit in bank 0 cleared at allocation, and entry 28's closed at every merge in bank 4 (the top's draw numbers 20 and 22), survived an earlier bench. The triples of ``test=hot`` catch both on the draw's mutated netlist, and the fault trial below covers every such fault in bank 0.
+- The allocation of rank 1 at entry 0 taken as the entry at the head by the group behind (the top's draw number 2), which random traffic caught in one draw and missed in the next, is caught by the rounds of ``test=hot`` that merge in the next group behind a group of four.
+- The inverted load condition of a bank's command-data register (the top's draw number 93) survives, and no test at the ports can catch it: ``make formal-command-hold`` proves that the data it writes into a table are the design's in every table write, because the register block starts no access until the bank's done has come back, after its last write. It changes only the macros' write-data pins in cycles without a write, a case that the sign-off command sets aside only where its own analysis finishes, which it does not on this design.
 - In an earlier draw of the bank, a mutant on the load condition of a bank's command-data register survived: at the bank's own ports it changes nothing unless the command data change in the cycle after a command, which the bench, driving the bank through the top, does not do.
-- The bank's draw leaves three survivors, for which no better test has been written yet: the input buffer's held level of 32 to 35 credits read as 0 to 3 (draw number 2, bit 5 of ``stored == held`` stuck at 0), which, by a reading of the RTL, shows only while S6 brings credits with that many held; the port-table read selection kept open for macro 1 during a port write (number 20), which, by a reading of the RTL, changes only the bank's ``msg_data`` in a cycle in which ``msg_valid`` is low, where the interface gives ``msg_data`` no meaning (Kokand-CQM interface, Message lanes), so that no test may require a value there; and slot 0's allocation count written into entry 5 in every cycle in which that entry is free (number 96, read off the draw's netlist), which, by a reading of the RTL, changes only ``msg_data`` while ``msg_valid`` is low, like number 20: an allocation into entry 5 from any slot writes the count in the same cycle after it, and a free entry's count reaches only the issue count that the lookup carries, unused, beside an empty slot when the buffer is empty with the head at entry 5. That is not proven.
+- The bank's draw number 2 sets bit 5 of ``stored`` to 0 in the input buffer's comparison ``stored == held`` for a held level of 1 alone (read off the draw's netlist), so a held level of 33 is also taken as 1, and S7 then fills slots 1 to 3 of its group with the buffer's oldest credits ORed with the credits in S6. It shows only in a take of S7 while S6 brings a credit and 33 credits are held. Without a register access no such take finds more than 32 held: a group waits for free entries at most four cycles, since one entry is issued a cycle, so the eight cycles before a take always hold two takes, whose eight tokens are then still on their way back or in S3 to S6. Counted on a copy of the RTL, the takes of the earlier bench with a credit in S6 found at most 32 held in bank 0. A register access that holds an issue slot stretches one wait to five cycles, and the held levels of ``test=input_drain`` use eight flow-table reads to reach 33, 34 and 35 held beside a credit in S6. On the draw's mutated netlist that run fails with the mutant on (``flow 2878 delivered 50 credits but only 46 were accepted``, in bank 0's held levels) and passes with none. In the bank's draw with the present bench, ``test=input_drain`` catches it.
+- The bank's draw number 20 keeps the port-table read selection open for macro 1 during a port write (``port_enable & {4{~port_write}}``, bit 1). It survives, and is left listed: ``make formal-port-read-select`` proves, by k-induction from a reset over every input sequence (SymbiYosys, Yices, depth 6), that a lookup with this mutant differs from the design's only in ``msg_data`` while ``msg_valid`` is low. The documents leave that value free. Kokand-CQM interface, Message lanes, states that ``msg_data`` carries no meaning while ``msg_valid`` is low, and the bank's ``msg_data`` is the message in the top-level format (Kokand-CQM interface, Partition ports). Kokand-CQM specification says nothing of ``msg_data`` outside a message. No test may therefore require a value there, and the bench checks none.
+- The bank's draw number 96 writes slot 0's allocation into entry 5 in every cycle in which that entry is free (``place[slot][entry] && !entry_valid[entry]``, slot and entry read off the draw's netlist). It survives and is left listed for the same reason as number 20, but the claim that it changes only ``msg_data`` while ``msg_valid`` is low rests on a reading of the RTL, not on a proof (a k-induction on two copies of the 46-entry buffer with invariants on its pointers did not finish in 30 minutes and was dropped): an allocation into entry 5 from any slot writes its own data after slot 0's in the same cycle, a free entry takes part in no match, and its count reaches only the issue count that the lookup carries, unused, beside an empty slot when the buffer is empty with the head at entry 5.
 - The coalescing buffer's tail meeting its head was caught by random traffic in one earlier sign-off draw and missed with other seeds, so a later draw can lose it.
+
+Fault trial in the coalescing buffer
+------------------------------------
+
+A trial outside the sign-off command puts one fault at a time into bank 0's coalescing buffer, on a copy of the RTL that is not committed, and runs ``test=hot`` with the Verilator bench as the sign-off command builds it. The faults are the open bit cleared at an allocation from each of the four slots into each of the 46 entries (184), the open bit cleared at a merge from each slot into each entry (184), and an allocation of each rank at each entry taken by the group behind as the entry at the head (184), 552 in all. A fault is caught when the run ends without BENCH PASS. With no fault the run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - Caught before
+     - Caught after
+   * - open bit cleared at allocation
+     - 171 of 184
+     - 184 of 184
+   * - open bit cleared at merge
+     - 173 of 184
+     - 184 of 184
+   * - allocation taken as the head
+     - 184 of 184
+     - 184 of 184
+   * - all
+     - 528 of 552
+     - 552 of 552
+
+Before is the bench in which the next-group rounds merged only from the outcome of the group ahead, after is the present bench. The 24 faults that passed before were 13 allocations (slot 3 at entries 4, 12, 13, 14, 16, 19, 25, 28, 29, 36 and 40, slot 2 at entries 23 and 31) and 11 merges (slot 3 at entries 10, 13, 17, 23, 25, 30, 34 and 44, slot 2 at entries 8 and 21, slot 0 at entry 11). A fault on the open bit shows only when a later credit of the flow finds the entry from that bit, that is, two groups or more after the allocation or merge, while the entry is still allocated. The old next-group rounds put a flow at every slot and entry, but its second credit came in the very next group, which takes the entry from the outcome of the group ahead and rewrites the open bit at its merge, so a fault at the allocation was repaired before any later credit read it, and no credit came after that merge. Only the triples read the open bit, and there the slot is left to chance: a credit takes slot 3 only as the last of a group of four, and the flow's later credits must then come two groups or more behind. Across 600 triples some pairs of slot 3 (and a few of slot 2) and entry were never met; nothing in the design sets those entries apart. The present rounds add a second flow that allocates at a set slot and merges twice more from its entry's own open bit, the first time from the same slot, at every entry.
 
 Own checks
 ----------
@@ -78,5 +106,7 @@ The project's own checks are in ``flow/checks.mk``. Each has a spoilt input unde
      - before the abstract's M6 obstruction is cut back by 1.152 um along the pin edge, no M6 shape of the routed bank (wire, via, strap, cell or pin) may lie within the minimum spacing of that strip; the spoilt input is a 1.3 um strip, which the bank's topmost M6 wire enters, and the abstract must stay as written
    * - ``formal-command-hold``, ``formal-command-hold-bad`` (``tests/formal/command_hold.sv``)
      - a proof by k-induction (SymbiYosys, Yices, depth 16) over every input sequence from a reset, on the register block, the top's two command stages and one bank's lookup: in every cycle in which the lookup writes a table, a copy of its command-data register that loads without ``cfg_valid`` holds the same data as the register as written. An invariant proved with it counts one command token through the stages while the register block waits for the bank, and none otherwise. A cover shows a flow write and a port write reached. The spoilt input is a register block whose command fields load whenever the synchronized request is high; the proof must fail on it
+   * - ``formal-port-read-select``, ``formal-port-read-select-bad`` (``tests/formal/port_read_select.sv``)
+     - a proof by k-induction (SymbiYosys, Yices, depth 6) over every input sequence from a reset, on two copies of a bank's lookup with the same inputs and shared table read data, the second with the port-table read selection kept open for macro 1 during a port write (the bank's draw number 20, made from the RTL by the target): every output is the same in every cycle, except ``msg_data`` while ``msg_valid`` is low and a table's address and write data while the table takes none. An invariant proved with it keeps the two ECC counter sets equal. A cover shows a port write to macro 1 and a changed ``msg_data`` reached. The spoilt input selects macro 1 in every cycle, which changes valid messages; the proof must fail on it. Both targets run in CI (about 5 and 2.5 minutes)
    * - ``top-leaf-split-test`` (``tests/leaf_split.tcl``)
      - the clock tree's leaf split run again on the built tree at 30 um: it must split at least one leaf and leave no flip-flop farther than 30 um from its leaf buffer; at the flow's own 50 um on run 8's tree it finds nothing to split and fails

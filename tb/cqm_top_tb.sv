@@ -1115,52 +1115,170 @@ module cqm_top_tb;
     drain();
   endtask
 
-  // a group of three distinct flows, then a group of four distinct flows in which the flow
-  // under test takes one of four lanes, then that flow again in the next cycle: its second
-  // credit merges, by the outcome of the group ahead, into the entry that its first
-  // allocated behind three others, at whatever rank of its group it took. Every round
-  // allocates seven entries, and seven is prime to the depth of 46, so each run of 46
-  // rounds puts the entry on every place; the lane changes after each such run.
-  task automatic merge_next_group(flow_id_t pool [$], flow_id_t flow, int rounds);
-    int prefix;
+  // credits offered on consecutive lanes from the one after the last lane picked, so that
+  // they are picked in one cycle into slots in this order
+  task automatic push_group(flow_id_t flows [$], int counts [$], ref int lane);
+    foreach (flows[i]) begin
+      push(lane, flows[i], counts[i]);
+      lane = (lane + 1) % 8;
+    end
+  endtask
+
+  task automatic check_one_message(flow_id_t flow, int sum, string what);
     int waited;
-    int next;
-    int lane;
+
+    waited = 0;
+    while (!message_units.exists(flow) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!message_units.exists(flow))
+      message_units[flow] = {};
+    if (message_units[flow].size() != 1 || message_units[flow][0] != sum)
+      fail($sformatf("flow %h: %s (%0d credits in all) gave messages of %p credits",
+                     flow, what, sum, message_units[flow]));
+    message_units.delete(flow);
+  endtask
+
+  // a group of four distinct flows with a flow E at one slot, the next group of four with
+  // a flow F at one slot, then F and E in one group, and E once more after a gap. F's
+  // second credit merges by the outcome of the group ahead, at whatever rank its first
+  // took. E's later credits come while the group in S8 holds none of E, so they find its
+  // entry from the entry's own open bit, the first of them from E's slot of the first
+  // group. About 26 entries allocated or in the lookup keep both entries from being
+  // issued meanwhile. Every round allocates eleven entries, and eleven is prime to the
+  // depth of 46, so each run of 46 rounds puts both entries on every place; the slots
+  // change after each run. E and F must each come out as one message of their sum.
+  task automatic merge_next_group(flow_id_t pool [$], int rounds);
+    localparam int BACKLOG = 26;
+    localparam int ROUND_ENTRIES = 11;
+
+    int       expected [flow_id_t];
+    string    what [flow_id_t];
+    flow_id_t fresh [$];
+    flow_id_t flows [4][$];
+    int       counts [4][$];
+    flow_id_t flow;
+    flow_id_t flow_e;
+    flow_id_t flow_f;
+    int       slot_e;
+    int       slot_f;
+    int       count;
+    int       lane;
+    int       next;
+    int       allocated;
+    int       first_message;
+    int       waited;
 
     record_messages = 1'b1;
+    first_message = ledger.messages;
+    allocated = 0;
     next = 0;
-    for (int round = 0; round < rounds; round++) begin
-      prefix = 3;
-      lane = 4 + (round / CB_PLACES) % 4;
-      message_units.delete(flow);
-      for (int k = 0; k < prefix; k++) begin
-        push(k, pool[next % pool.size()], 1);
+    foreach (pool[i])
+      message_units.delete(pool[i]);
+
+    // a lone credit on lane 7 leaves the pick pointer at lane 0, and groups of four
+    // distinct flows build the backlog
+    flow = pool[next];
+    next++;
+    expected[flow] = $urandom_range(3, 1);
+    what[flow] = "a single credit in a group of distinct flows";
+    push(7, flow, expected[flow]);
+    allocated = 1;
+    wait_lanes_empty(100);
+    wait_cycles(8);
+    lane = 0;
+    while (allocated < BACKLOG) begin
+      flows[0].delete();
+      counts[0].delete();
+      for (int i = 0; i < 4; i++) begin
+        flow = pool[next];
         next++;
+        expected[flow] = $urandom_range(3, 1);
+        what[flow] = "a single credit in a group of distinct flows";
+        flows[0].push_back(flow);
+        counts[0].push_back(expected[flow]);
       end
+      push_group(flows[0], counts[0], lane);
       wait_cycles(1);
-      for (int k = 4; k < 8; k++)
-        if (k == lane)
-          push(k, flow, 3);
-        else begin
-          push(k, pool[next % pool.size()], 1);
-          next++;
+      allocated += 4;
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      slot_e = (round / CB_PLACES) % 4;
+      slot_f = (slot_e + 1) % 4;
+
+      // the round's flows, each checked from its last use first
+      fresh.delete();
+      for (int i = 0; i < ROUND_ENTRIES; i++) begin
+        flow = pool[next % pool.size()];
+        next++;
+        if (expected.exists(flow)) begin
+          check_one_message(flow, expected[flow], what[flow]);
+          expected.delete(flow);
         end
-      wait_cycles(1);
-      push(lane, flow, 3);
+        fresh.push_back(flow);
+      end
+      foreach (flows[g]) begin
+        flows[g].delete();
+        counts[g].delete();
+      end
+      flow_e = fresh.pop_front();
+      flow_f = fresh.pop_front();
+      what[flow_e] = "credits allocated, then merged two and four cycles later";
+      what[flow_f] = "credits in consecutive groups of four";
+      expected[flow_e] = 0;
+      expected[flow_f] = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        flows[0].push_back(slot == slot_e ? flow_e : fresh.pop_front());
+        flows[1].push_back(slot == slot_f ? flow_f : fresh.pop_front());
+      end
+      if (slot_e == 0) begin
+        flows[2].push_back(flow_e);
+        flows[2].push_back(flow_f);
+      end else begin
+        flows[2].push_back(flow_f);
+        for (int slot = 1; slot < slot_e; slot++)
+          flows[2].push_back(fresh.pop_front());
+        flows[2].push_back(flow_e);
+      end
+      flows[3].push_back(flow_e);
+      while (fresh.size() > 0)
+        flows[3].push_back(fresh.pop_front());
+      foreach (flows[g])
+        foreach (flows[g][i]) begin
+          flow = flows[g][i];
+          count = $urandom_range(3, 1);
+          counts[g].push_back(count);
+          if (flow != flow_e && flow != flow_f)
+            what[flow] = "a single credit in a group of distinct flows";
+          expected[flow] = (flow == flow_e || flow == flow_f) ? expected[flow] + count : count;
+        end
+
+      // the backlog drains one entry a cycle
       waited = 0;
-      while (!message_units.exists(flow) && waited < 100) begin
+      while (allocated - (ledger.messages - first_message) > BACKLOG) begin
         @(posedge clk);
         waited++;
+        if (waited > 200)
+          fail($sformatf("merge rounds: %0d entries still outstanding", allocated - (ledger.messages - first_message)));
       end
-      wait_cycles(3);
-      if (!message_units.exists(flow))
-        message_units[flow] = {};
-      if (message_units[flow].size() != 1 || message_units[flow][0] != 6)
-        fail($sformatf("flow %h: credits of 3 in consecutive groups, the first in a group of four behind %0d others, gave messages of %p credits",
-                       flow, prefix, message_units[flow]));
+
+      push_group(flows[0], counts[0], lane);
+      wait_cycles(1);
+      push_group(flows[1], counts[1], lane);
+      wait_cycles(1);
+      push_group(flows[2], counts[2], lane);
+      wait_cycles(2);
+      push_group(flows[3], counts[3], lane);
+      wait_cycles(1);
+      allocated += ROUND_ENTRIES;
     end
-    record_messages = 1'b0;
+
     drain();
+    foreach (expected[flow])
+      check_one_message(flow, expected[flow], what[flow]);
+    record_messages = 1'b0;
   endtask
 
   // triples: three credits of one flow in three rounds two apart, one triple starting in
@@ -1319,7 +1437,7 @@ module cqm_top_tb;
     merge_behind_backlog(pool, '{few[0], few[1], few[2], few[3]}, '{3, 3, 3, 2}, '{4, 7, 5, 7}, 1);
     merge_behind_backlog(pool, '{few[1], few[1], few[1], few[0]}, '{3, 3, 3, 2}, '{3, 3, 3, 7}, 1);
     merge_at_every_entry(pool, few[2], 72);
-    merge_next_group(pool, few[3], 4 * CB_PLACES);
+    merge_next_group(pool, 4 * CB_PLACES);
     merge_triples(pool, 600);
     ordered_pass(pool, pool.size() / 2);
 
@@ -2404,6 +2522,57 @@ module cqm_top_tb;
     end
   endtask
 
+  // a burst fills the coalescing buffer and leaves about 30 credits held in the input
+  // buffer, and then one credit a cycle keeps the held level, since one entry is issued a
+  // cycle. A flow-table read of the bank takes one issue slot, so each read raises the held
+  // level by one, until the tokens run out at 36. Between reads, every take of S7 finds a
+  // credit in S6 beside the held level, which passes 32, 33, 34 and 35. Every credit must
+  // come out as a message of its own count.
+  task automatic held_levels(flow_id_t pool [$], int burst, int reads);
+    int    counts [flow_id_t][$];
+    int    count;
+    int    lane;
+    int    next;
+    bit    reading;
+
+    message_units.delete();
+    record_messages = 1'b1;
+    for (next = 0; next < burst; next++) begin
+      count = $urandom_range(3, 1);
+      counts[pool[next % pool.size()]].push_back(count);
+      push(next % 8, pool[next % pool.size()], count);
+    end
+
+    reading = 1'b1;
+    lane = 0;
+    fork
+      begin
+        wait_cycles(100);
+        repeat (reads)
+          reg_read(flow_address(pool[0]));
+        reading = 1'b0;
+      end
+      while (reading) begin
+        count = $urandom_range(3, 1);
+        counts[pool[next % pool.size()]].push_back(count);
+        push(lane, pool[next % pool.size()], count);
+        next++;
+        lane = (lane + 1) % 8;
+        @(posedge clk);
+      end
+    join
+
+    drain();
+    record_messages = 1'b0;
+    foreach (counts[flow]) begin
+      if (!message_units.exists(flow))
+        message_units[flow] = {};
+      if (message_units[flow] != counts[flow])
+        fail($sformatf("held levels in bank %0d: flow %h sent %p credits, messages of %p",
+                       pool[0][2:0], flow, counts[flow], message_units[flow]));
+    end
+  endtask
+
   task automatic test_input_drain();
     port_id_t port;
     flow_id_t pool [$];
@@ -2425,6 +2594,7 @@ module cqm_top_tb;
         drain_burst(pool, 80 + extra);
       end
       drain_burst(pool, 150);
+      held_levels(pool, 74, 8);
     end
     finish_test();
   endtask
