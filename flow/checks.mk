@@ -168,3 +168,31 @@ formal-command-hold-bad:
 	sby -f -d $(FORMAL_WORK)/command_hold_bad tests/formal/command_hold.sby bad; test $$? -eq 2
 	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_WORK)/command_hold_bad/logfile.txt
 	grep -q 'failed assertion command_hold' $(FORMAL_WORK)/command_hold_bad/logfile.txt
+
+# Proof that the bank's mutant on the port-table read selection changes only msg_data
+# while msg_valid is low (tests/formal/port_read_select.sv). The mutant, and the spoilt
+# selection that is open for macro 1 in every cycle, are made from the RTL here. sby's
+# status line must read PASS for the proof and the cover, and FAIL for the spoilt copy.
+LOOKUP_SELECT := ^      read_macro10 <= port_enable & {4{~port_write}};$$
+.PHONY: formal-port-read-select formal-port-read-select-bad
+
+formal-port-read-select:
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/port_read_select_prove $(FORMAL_WORK)/port_read_select_cover
+	sed -e 's/^module cqm_lookup$$/module cqm_lookup_mutant/' -e "s/$(LOOKUP_SELECT)/      read_macro10 <= port_enable \& {~port_write, ~port_write, 1'b1, ~port_write};/" rtl/cqm_lookup.sv >$(FORMAL_WORK)/cqm_lookup_mutant.sv
+	test "$$(grep -c "1'b1, ~port_write};$$" $(FORMAL_WORK)/cqm_lookup_mutant.sv)" -eq 1
+	sby -f -d $(FORMAL_WORK)/port_read_select_prove tests/formal/port_read_select.sby prove
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/port_read_select_prove/logfile.txt
+	grep -q 'successful proof by k-induction' $(FORMAL_WORK)/port_read_select_prove/logfile.txt
+	sby -f -d $(FORMAL_WORK)/port_read_select_cover tests/formal/port_read_select.sby cover
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/port_read_select_cover/logfile.txt
+	test "$$(grep -c 'summary:   reached cover statement' $(FORMAL_WORK)/port_read_select_cover/logfile.txt)" -eq 2
+
+formal-port-read-select-bad:
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/port_read_select_bad
+	sed -e 's/^module cqm_lookup$$/module cqm_lookup_mutant/' -e "s/$(LOOKUP_SELECT)/      read_macro10 <= (port_enable | 4'b0010) \& {4{~port_write}};/" rtl/cqm_lookup.sv >$(FORMAL_WORK)/cqm_lookup_spoilt.sv
+	test "$$(grep -c "4'b0010) & {4{~port_write}};$$" $(FORMAL_WORK)/cqm_lookup_spoilt.sv)" -eq 1
+	sby -f -d $(FORMAL_WORK)/port_read_select_bad tests/formal/port_read_select.sby bad; test $$? -eq 2
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_WORK)/port_read_select_bad/logfile.txt
+	grep -q 'failed assertion port_read_select' $(FORMAL_WORK)/port_read_select_bad/logfile.txt

@@ -45,7 +45,7 @@ run_group \
   "top_synth:make top-synth NUM_CORES=2"
 
 # constraints at both levels, the floorplan and placement rules of the bank, and
-# known control outputs after reset, the command-data proof, each rule also on a spoilt
+# known control outputs after reset, the command-data and port-read proofs, each rule also on a spoilt
 # copy, where it must fail
 run_group \
   "early_bank:make bank-early" \
@@ -53,7 +53,7 @@ run_group \
   "floorplan_bank:make bank-check-floorplan bank-check-floorplan-bad" \
   "placed_bank:make bank-check-placed bank-check-placed-bad" \
   "reset_x:make x-after-reset x-after-reset-bad" \
-  "formal:make formal-command-hold formal-command-hold-bad"
+  "formal:make formal-command-hold formal-command-hold-bad formal-port-read-select formal-port-read-select-bad"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
