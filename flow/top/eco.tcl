@@ -1,6 +1,6 @@
-# The top's last repairs on the finished database: slew and capacitance violations, hold
-# under the margin, and the nets that the route left with violations, which are routed
-# again. Run by make top-eco.
+# The top's last repairs on the finished database: hold by threshold-voltage swaps, then
+# slew, capacitance and hold by buffering where the swaps leave any, after which the top is
+# routed again. Run by make top-eco.
 set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
@@ -168,7 +168,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# nets whose terminals changed or moved lose their wires
+# nets whose terminals changed or moved
 set rerouted {}
 foreach inst [dict values $changed] {
   foreach iterm [$inst getITerms] {
@@ -186,64 +186,40 @@ foreach net [$block getNets] {
     dict set rerouted $name $net
   }
 }
-
-# The incremental router rips up the nets that the last route left with violations, and
-# stops on their pins for want of an access point (DRT-1231) unless they are routed afresh,
-# so they lose their wires as well.
-set violating 0
-foreach category [$block getMarkerCategories] {
-  if {[$category getName] ne "DRC"} continue
-  set markers [$category getMarkers]
-  foreach kind [$category getMarkerCategories] {
-    lappend markers {*}[$kind getMarkers]
-  }
-  foreach marker $markers {
-    regsub {^Layer: \S+ } [$marker getName] {} sources
-    foreach name [split $sources ","] {
-      set net [$block findNet [string trim $name]]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-        dict set rerouted [$net getName] $net
-        incr violating
-      }
-    }
-  }
-}
-
-# Nets with a non-default rule (the clock tree roots, the north pin nets) keep their wires
-# and lose the rule. Read back from the database, the rule's spacing also applies to their
-# pin access on M1 and M2, which the incremental router cannot clear next to the rails
-# (about 1,650 violations in top run 4), and routing those nets afresh made most of the
-# stage's work (704 nets in the trial on run 5b). Their wires were routed to the rule, and
-# the sign-off holds every net to the LEF's spacing.
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-
 set moved 0
 dict for {name inst} $changed {
   if {[dict get $locations $name] ne [$inst getLocation]} {
     incr moved
   }
 }
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+log_cmd global_route -end_incremental
+
+# The whole top is routed again from its guides. The incremental router, given the old
+# wires, took up nets that it read back with corner and end-of-line spacing violations,
+# and stopped (DRT-1231) on untouched flip-flops whose old wire met an M2 pin across the
+# edge of a routing window, away from the pin's access point; retried pin by pin, a new
+# pin failed in each attempt. Routed afresh, with their non-default rules, the nets meet
+# the same conditions as in the flow's own route.
 set destroyed 0
-dict for {name net} $rerouted {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::report "eco: $moved changed cells moved by legalization, [dict size $rerouted] nets to route\
-  ($violating with violations left by the last route), $destroyed wires destroyed; $ruled nets lost their non-default rule"
-log_cmd global_route -end_incremental
+utl::report "eco: $moved changed cells moved by legalization, [dict size $rerouted] nets globally routed again,\
+  $destroyed wires destroyed"
+
 # the clk pin's net keeps its single M7 column (flow/top/clock_pin_guide.tcl)
-if {[dict exists $rerouted clk]} {
-  source $eco_dir/clock_pin_guide.tcl
-}
+source $eco_dir/clock_pin_guide.tcl
 report_step "placed and globally routed"
 
 # every net left without wires must have route guides
