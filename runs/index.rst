@@ -292,5 +292,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 0
      - 5,441
      - release.rst
+   * - cqm_bank
+     - release bars: ``signoff run --record``, then ``--release`` on the databases of c78334f with the outline goal; SIGNOFF PASS (29)
+     - 30e13a2
+     - sign-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - release_bars.rst
+   * - cqm_top
+     - release bars: ``signoff run --record``, then ``--release`` on the databases of c78334f; SIGNOFF PASS (30)
+     - 30e13a2
+     - sign-off
+     - +58.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,441
+     - release_bars.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.
