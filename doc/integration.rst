@@ -688,19 +688,19 @@ ECO after routing
 - writes the database as it stands, with no route, when no hold slack is negative and every pin's slew and capacitance lie within the repair's margin; otherwise goes on with the steps below;
 - repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
 - repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
-- places the new and resized cells with every other cell held, and routes again the nets whose terminals changed or moved and the nets that the route left with violations (the shorts at the bank pins), on new guides; the ``clk`` pin's net, if it is among them, gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
+- places the new and resized cells with every other cell held, routes the nets whose terminals changed or moved again globally, and then destroys every signal wire and routes the whole top afresh in detail from its guides, with the non-default rules of the clock roots and the north pin nets; the ``clk`` pin's net gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
 - fills the rows again. Its result is the fill database of the flow variant ``eco``, from which the stock final report extracts the parasitics again and the GDS is merged.
 
 An empty ``ECO_SLEW_MARGIN`` or ``ECO_HOLD_MARGIN`` leaves that repair out. Only the nets that the repair makes or splits are timed on their global routes, and the others keep their extracted parasitics. The flow's extraction and the sign-off's gave the same worst hold slack in top run 4 (-10.4 ps), so the margins cover the new nets alone.
 
-The nets that the last route left with violations lose their wires, since the router, ripping them up itself, finds their pins without an access point (``DRT-1231``) and stops. The nets with a non-default rule (the roots of the gated clock trees and the north pin nets) keep their wires and lose the rule: read back from the database, the rule's spacing applies to their pin access on M1 and M2 as well, which gave about 1,650 violations against the rails that the router could not clear (top run 4). Routing those 704 nets afresh, as a first version of the stage did, made most of its work: on top run 5b the router's first pass left 1,419 violations and took 85 minutes, and the trial was stopped in the second. Their wires were routed to the rule, and the sign-off holds every net to the LEF's spacing.
+The whole top is routed again because the incremental router could not finish a repair on the routed top. Given the old wires, it took up nets that it read back with corner and end-of-line spacing violations, which the route itself had not reported, and stopped (``DRT-1231``) on untouched flip-flops whose old wire met an M2 pin across the edge of a routing window, away from the pin's access point. Retried with the nets of each failing pin routed afresh, it stopped on a new pin in each attempt (cqm_top ECO stage record). Earlier versions of the stage kept the wires of the nets with a non-default rule and took the rule off, and routed only the changed nets and those with violations. On top run 6 that routed the 11 nets of the route's 14 shorts again and ended with the same 14 shorts, and on top run 8 it stopped with ``DRT-1231``, after which the swaps were added ahead of it.
 
-On top run 6 the stage routed the 11 nets of the route's 14 shorts again (42 minutes at 6 threads), and the router ended with the same 14 shorts. On top run 8 its buffering repair of hold added 14 cells, and the incremental router stopped on a neighbouring flip-flop's pin without an access point (``DRT-1231``); the swaps then took hold at FF from -3.8 to +4.5 ps with 14 flip-flops moved from LVT to RVT, and the stage wrote the database without a route (runs/cqm_top_route.rst). The buffering and rerouting steps have not yet finished on any database.
+Routed afresh, the nets meet the conditions of the flow's own route. On the routed database of top run 8 with the swaps turned off (``ECO_VT_SWAP`` empty), the hold repair added 14 buffers, and the router's passes counted 17,396, 2,858, 2,318, 189, 36 and 0 violations (the flow's own route: 17,366, 2,929, 2,285, 179, 16 and 0). That took 2 hours 34 minutes at 12 threads beside other runs, where the flow's route takes 75 minutes at 14. The final report gave setup +61.9 ps at SS and hold +3.2 ps at FF, against +58.4 and +4.5 ps after the swaps. The sign-off's routing, lvs, slack and electrical checks passed on the result, with the same setup and hold. Because the branch costs a full detailed route, the swaps stay first, and the release build takes the branch only where they leave hold or slew unrepaired.
 
 Pin-order file
 --------------
 
-The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from a database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. The tables above follow that file as read from the release run's final database.
+The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from a database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. ``make handoff`` writes the leaf partition's file (west edge) and the transmit block's (both notch edges) from the final database. The tables above follow that file as read from the release run's final database.
 
 .. list-table:: Columns of the pin-order file
    :header-rows: 1

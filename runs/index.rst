@@ -314,5 +314,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 0
      - 5,441
      - release_bars.rst
+   * - cqm_top
+     - ECO trial: buffering branch on run 8's routed database, swaps off, incremental route (three attempts, none finished, ``DRT-1231``)
+     - 476ea34 (stage not committed)
+     - ECO, detailed route stopped
+     - +58.4
+     - 0
+     - -3.8
+     - 0
+     - 30 to 57 at 80% of pass 1
+     - 
+     - cqm_top_eco.rst
+   * - cqm_top
+     - ECO trial: buffering branch on run 8's routed database, swaps off, whole top routed again from its guides
+     - fc70069
+     - ECO, GDS; routing, lvs, slack, electrical PASS
+     - +61.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 5,442
+     - cqm_top_eco.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.
