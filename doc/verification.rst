@@ -36,7 +36,7 @@ Runs
    * - ``test=input_drain``
      - every bank in turn takes bursts of 80 to 87 credits and one of 150 over 64 flows, so that every credit allocates an entry of its own, the coalescing buffer fills and the input buffer backs up. Once the lanes are empty the input buffer drains four credits a take with nothing arriving, so its takes find every held count of the burst length's residue mod 4, down to 1, 2, 3 or 4 credits. Every credit must come out as a message of its own count, and the whole burst within its length plus 28 cycles. The run catches a mutant on the held count of two in bank 4's input buffer, which every other run missed in the top's mutant draw. Then, in every bank, a burst of 74 credits fills the coalescing buffer and leaves about 30 credits held, and one credit a cycle follows, which keeps the held level since one entry is issued a cycle. Eight flow-table reads of the bank each take one issue slot and raise the held level by one, until the tokens run out at 36, so S7 takes groups with a credit arriving in S6 beside 30 to 35 held credits. Each credit must come out as a message of its own count, in order for its flow.
 
-The twelve runs took 41.3 s together in the bench check of the bank's sign-off run below and 37.6 s in the top's (``signoff run signoff/cqm_top.toml --only lock,design,bench -j 2``), both while other work kept a load of about 20 on the machine's 15 cores; the bank's check passed with a note that the runs took over 40 s. Run in turn under that load, two passes each, the bench before the held levels and the present next-group rounds took 41.0 s a pass and the present bench 41.0 s: the held levels add 0.9 s to ``test=input_drain``, and the next-group rounds, which no longer wait for each round's messages, save 0.7 s in ``test=hot``. No measurement on a machine without other load was possible (an earlier one gave 21 s, before the triples and the next-group rounds). The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
+The twelve runs took 41.3 s together in the bench check of the bank's sign-off run below and 37.6 s in the top's (``signoff run signoff/cqm_top.toml --only lock,design,bench -j 2``), both while other work kept a load of about 20 on the machine's 15 cores; the bank's check passed with a note that the runs took over 40 s. Run in turn under that load, two passes each, the bench before the held levels and the present next-group rounds took 41.0 s a pass and the present bench 41.0 s: the held levels add 0.9 s to ``test=input_drain``, and the next-group rounds, which no longer wait for each round's messages, save 0.7 s in ``test=hot``. In the release 1.0 run, with less work beside it, the twelve runs took 32.5 s in the bank's ``--record`` run and 24.4 s in its ``--release`` run, and 23.4 s and 24.3 s at the top (``rtl_simulation_s`` in each report), and no check noted the 40 s limit (runs/release.rst). The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
 
 Mutants
 -------
@@ -49,7 +49,7 @@ The sign-off command's mutant draw (``signoff run --only mutants``) passes at bo
 - In an earlier draw of the bank, a mutant on the load condition of a bank's command-data register survived: at the bank's own ports it changes nothing unless the command data change in the cycle after a command, which the bench, driving the bank through the top, does not do.
 - The bank's draw number 2 sets bit 5 of ``stored`` to 0 in the input buffer's comparison ``stored == held`` for a held level of 1 alone (read off the draw's netlist), so a held level of 33 is also taken as 1, and S7 then fills slots 1 to 3 of its group with the buffer's oldest credits ORed with the credits in S6. It shows only in a take of S7 while S6 brings a credit and 33 credits are held. Without a register access no such take finds more than 32 held: a group waits for free entries at most four cycles, since one entry is issued a cycle, so the eight cycles before a take always hold two takes, whose eight tokens are then still on their way back or in S3 to S6. Counted on a copy of the RTL, the takes of the earlier bench with a credit in S6 found at most 32 held in bank 0. A register access that holds an issue slot stretches one wait to five cycles, and the held levels of ``test=input_drain`` use eight flow-table reads to reach 33, 34 and 35 held beside a credit in S6. On the draw's mutated netlist that run fails with the mutant on (``flow 2878 delivered 50 credits but only 46 were accepted``, in bank 0's held levels) and passes with none. In the bank's draw with the present bench, ``test=input_drain`` catches it.
 - The bank's draw number 20 keeps the port-table read selection open for macro 1 during a port write (``port_enable & {4{~port_write}}``, bit 1). It survives, and is left listed: ``make formal-port-read-select`` proves, by k-induction from a reset over every input sequence (SymbiYosys, Yices, depth 6), that a lookup with this mutant differs from the design's only in ``msg_data`` while ``msg_valid`` is low. The documents leave that value free. Kokand-CQM interface, Message lanes, states that ``msg_data`` carries no meaning while ``msg_valid`` is low, and the bank's ``msg_data`` is the message in the top-level format (Kokand-CQM interface, Partition ports). Kokand-CQM specification says nothing of ``msg_data`` outside a message. No test may therefore require a value there, and the bench checks none.
-- The bank's draw number 96 writes slot 0's allocation into entry 5 in every cycle in which that entry is free (``place[slot][entry] && !entry_valid[entry]``, slot and entry read off the draw's netlist). It survives and is left listed for the same reason as number 20, but the claim that it changes only ``msg_data`` while ``msg_valid`` is low rests on a reading of the RTL, not on a proof (a k-induction on two copies of the 46-entry buffer with invariants on its pointers did not finish in 30 minutes and was dropped): an allocation into entry 5 from any slot writes its own data after slot 0's in the same cycle, a free entry takes part in no match, and its count reaches only the issue count that the lookup carries, unused, beside an empty slot when the buffer is empty with the head at entry 5.
+- The bank's draw number 96 writes slot 0's allocation into entry 5 in every cycle in which that entry is free (``place[slot][entry] && !entry_valid[entry]``, slot and entry read off the draw's netlist). It survives and is left listed for the same reason as number 20, but the claim that it changes only ``msg_data`` while ``msg_valid`` is low rests on a reading of the RTL, not on a proof (a k-induction on two copies of the 46-entry buffer with invariants on its pointers did not finish in 30 minutes and was dropped; a second miter, of the two buffers with their lookups and with the equality of every valid entry, of the pointers and of the match registers asserted between the copies, left the induction step undecided after 20 minutes at depth 1 in three forms, while the invariants of one buffer alone closed at depth 1 in 24 s): an allocation into entry 5 from any slot writes its own data after slot 0's in the same cycle, a free entry takes part in no match, and its count reaches only the issue count that the lookup carries, unused, beside an empty slot when the buffer is empty with the head at entry 5.
 - The coalescing buffer's tail meeting its head was caught by random traffic in one earlier sign-off draw and missed with other seeds, so a later draw can lose it.
 
 Fault trial in the coalescing buffer

@@ -1,11 +1,12 @@
 Kokand-CQM hand-off: ``make handoff`` on the signed-off databases
 =================================================================
 
-The hand-off folder ``build/handoff`` holds every view that chip integration takes of both levels: the GDS of ``cqm_top`` and ``cqm_bank``, the bank's abstract and its Liberty views at SS, TT and FF, a timing and a physical netlist of each level, the flow's SPEF of each level, the SDC of each level and mode, the flat timing reports, the pin-order files of the west edge and of the notch, and ``manifest.csv``. It was written on 24 December 2026 (04:38 to 04:51 UTC) by::
+The hand-off folder ``build/handoff`` holds every view that chip integration takes of both levels: the GDS of ``cqm_top`` and ``cqm_bank``, the bank's abstract and its Liberty views at SS, TT and FF, a timing and a physical netlist of each level, the flow's SPEF of each level, the SDC of each level and mode, the flat timing reports, the pin-order files of the west edge and of the notch, and ``manifest.csv``. It was written by the last step of the release 1.0 run (runs/release.rst), ``make handoff handoff-bad`` in a clean clone of commit 97350c0, on 24 December 2026 (14:41 to 14:51 UTC), from the databases that the run's ``signoff run --record`` of each level judged (``build/signoff/cqm_bank`` and ``build/signoff/cqm_top``, both SIGNOFF PASS)::
 
-    make handoff HANDOFF_BANK_RUN=build/signoff/cqm_bank_release HANDOFF_TOP_RUN=build/signoff/cqm_top_release
+    handoff: inputs as judged by build/signoff/cqm_bank and build/signoff/cqm_top, both PASS
+    handoff: 27 files listed in build/handoff/manifest.csv, commit 97350c0ef7df9d3e75064938f054c04e5e5dc136
 
-at commit ``bdd0d6656364641c53e36b7d723c76f1ff27b789-dirty``. The tree then held uncommitted changes to ``Makefile``, ``scripts/pin_order.tcl``, ``scripts/signoff_steps.sh``, ``flow/top/eco.tcl`` and ``flow/top/top.mk``, and the new ``flow/handoff.mk``, ``scripts/handoff.py`` and ``scripts/handoff_netlists.tcl``. None of them changes a database or a view's source, and the manifest was last written after the final change to the hand-off scripts. The two sign-off runs are ordinary runs (not ``--release``) of the current databases, both with verdict PASS.
+The tree was clean. An earlier hand-off, written on the same day from the release build of c78334f at a commit whose tree still held the hand-off scripts uncommitted, gave the same sizes for every file and the same checksums for every file except the two GDS and the two SPEF files, whose headers carry the date of writing.
 
 Staleness rule
 --------------
@@ -14,7 +15,7 @@ Before anything is written, and again before the manifest is written, ``scripts/
 
 ``make handoff-bad`` runs the same test on spoilt inputs, and each case failed with exit code 1 as it must (``build/handoff_work/bad``)::
 
-    stale: build/handoff_work/bad/final.gds: SHA-256 differs from the one that build/signoff/cqm_top_release judged
+    stale: build/handoff_work/bad/final.gds: SHA-256 differs from the one that build/signoff/cqm_top judged
     missing: build/handoff_work/bad/no_run/report.json (no sign-off run of cqm_top)
     stale: build/handoff_work/bad/partial_run/report.json: verdict PARTIAL, checks not run: 1, so no SIGNOFF PASS
     FAIL handoff: build/handoff_work/bad/unmerged.gds lacks the bank's cells: cell cqm_bank is empty; ...
@@ -25,7 +26,7 @@ The first case is a copy of ``build/cqm_top/final.gds`` with one byte added, the
 Flat timing
 -----------
 
-The four sessions of ``scripts/flat_timing.tcl`` read the handed-off timing netlists and SPEF files, with the same settings as ``make flat-timing`` (``build/handoff_work/flat_timing``, about 12 minutes at 4 threads). From ``timing/flat_timing_summary.txt``::
+The four sessions of ``scripts/flat_timing.tcl`` read the handed-off timing netlists and SPEF files, with the same settings as ``make flat-timing`` (``build/handoff_work/flat_timing``; the whole hand-off step, spoilt cases included, took 616 s in the release run). From ``timing/flat_timing_summary.txt``::
 
     worst setup slack func/slow: 9.3 ps
     worst hold slack func/slow: 27.1 ps
@@ -45,29 +46,29 @@ Every session had no unannotated driver of a loaded net. The worst setup path at
 Manifest
 --------
 
-``manifest.csv`` has one line per file, with its size, SHA-256, level, view, source, sign-off run and commit. Trimmed to the first 16 digits of the checksum, with ``build/signoff/`` left out of the run folders::
+``manifest.csv`` has one line per file, with its size, SHA-256, level, view, source, sign-off run and commit. Trimmed to the first 16 digits of the checksum, with ``build/signoff/`` left out of the run folders, and without the eight flat timing reports::
 
-    bank_views/cqm_bank.lef              38876  74cccf08ee52f1c8  cqm_top_release PASS; cqm_bank_release PASS
-    bank_views/cqm_bank_fast.lib        147222  42904328ab0e93d7  cqm_top_release PASS; cqm_bank_release PASS
-    bank_views/cqm_bank_slow.lib        147492  f354e03d4e379318  cqm_top_release PASS; cqm_bank_release PASS
-    bank_views/cqm_bank_typ.lib         147306  888b74ee7de60e3b  cqm_top_release PASS; cqm_bank_release PASS
-    gds/cqm_bank.gds                  40981918  9e1fc886a25bbd35  cqm_bank_release PASS
-    gds/cqm_top.gds                   96393322  ff367c3da8567b34  cqm_top_release PASS
-    netlist/cqm_bank.physical.v        6190016  736289fe4b70e8c6  cqm_bank_release PASS
-    netlist/cqm_bank.timing.v          2652212  35eede8fe8f1eee1  cqm_bank_release PASS
-    netlist/cqm_top.physical.v        10817122  7deadbcc1653f4b2  cqm_top_release PASS
-    netlist/cqm_top.timing.v           5295755  74d8ca682f2e05ec  cqm_top_release PASS
-    pin_order/leaf_west.csv               5561  c4a269163ec6ef48  cqm_top_release PASS
-    pin_order/transmit_notch.csv         12464  838f6439b3668847  cqm_top_release PASS
-    sdc/cqm_bank.func.sdc                 2590  58f8779613d13213  cqm_bank_release PASS
-    sdc/cqm_bank.shift.sdc                1738  b74a6ab8c8d65580  cqm_bank_release PASS
-    sdc/cqm_top.func.sdc                  4943  38fec14e8e3aacbc  cqm_top_release PASS
-    sdc/cqm_top.shift.sdc                 4266  5ab3766391811c19  cqm_top_release PASS
-    spef/cqm_bank.all_corners.spef    49795215  8d0d93245298329a  cqm_bank_release PASS
-    spef/cqm_top.all_corners.spef     58366360  210bb6dbae5ebec1  cqm_top_release PASS
-    timing/flat_timing_summary.txt         800  3098c12d34fb8f53  cqm_top_release PASS; cqm_bank_release PASS
+    bank_views/cqm_bank.lef                  38876  74cccf08ee52f1c8  cqm_top PASS; cqm_bank PASS
+    bank_views/cqm_bank_fast.lib            147222  42904328ab0e93d7  cqm_top PASS; cqm_bank PASS
+    bank_views/cqm_bank_slow.lib            147492  f354e03d4e379318  cqm_top PASS; cqm_bank PASS
+    bank_views/cqm_bank_typ.lib             147306  888b74ee7de60e3b  cqm_top PASS; cqm_bank PASS
+    gds/cqm_bank.gds                      40981918  a95854da88ac026d  cqm_bank PASS
+    gds/cqm_top.gds                       96393322  dad257f1f96afa28  cqm_top PASS
+    netlist/cqm_bank.physical.v            6190016  736289fe4b70e8c6  cqm_bank PASS
+    netlist/cqm_bank.timing.v              2652212  35eede8fe8f1eee1  cqm_bank PASS
+    netlist/cqm_top.physical.v            10817122  7deadbcc1653f4b2  cqm_top PASS
+    netlist/cqm_top.timing.v               5295755  74d8ca682f2e05ec  cqm_top PASS
+    pin_order/leaf_west.csv                   5561  c4a269163ec6ef48  cqm_top PASS
+    pin_order/transmit_notch.csv             12464  838f6439b3668847  cqm_top PASS
+    sdc/cqm_bank.func.sdc                     2590  58f8779613d13213  cqm_bank PASS
+    sdc/cqm_bank.shift.sdc                    1738  b74a6ab8c8d65580  cqm_bank PASS
+    sdc/cqm_top.func.sdc                      4943  38fec14e8e3aacbc  cqm_top PASS
+    sdc/cqm_top.shift.sdc                     4266  5ab3766391811c19  cqm_top PASS
+    spef/cqm_bank.all_corners.spef        49795215  2da0d69dba68aea0  cqm_bank PASS
+    spef/cqm_top.all_corners.spef         58366360  43a42386377a3758  cqm_top PASS
+    timing/flat_timing_summary.txt             800  3098c12d34fb8f53  cqm_top PASS; cqm_bank PASS
 
-The eight flat timing reports (``timing/flat_{func,shift}_{SS,FF}.{setup,hold}.rpt``) follow the summary. The GDS, Liberty, abstract and SDC files carry the checksums that the sign-off reports recorded. The flow extracts once a level with the kit's one set of extraction rules, so each level has one SPEF for every corner. The bank's budgeted SDC is its func SDC, whose input and output delays of 600 ps from the mean clock arrival are the budgets that the top assumes at the bank's pins (Kokand-CQM specification, Partition port budgets). The pin-order files were read from ``build/cqm_top/final.odb``, with 144 pins on the west edge, and 165 on the notch's north edge and 99 on its west edge.
+The eight flat timing reports are ``timing/flat_{func,shift}_{SS,FF}.{setup,hold}.rpt``. The GDS, Liberty, abstract and SDC files carry the checksums that the sign-off reports recorded. The flow extracts once a level with the kit's one set of extraction rules, so each level has one SPEF for every corner. The bank's budgeted SDC is its func SDC, whose input and output delays of 600 ps from the mean clock arrival are the budgets that the top assumes at the bank's pins (Kokand-CQM specification, Partition port budgets). The pin-order files were read from ``build/cqm_top/final.odb``, with 144 pins on the west edge, and 165 on the notch's north edge and 99 on its west edge.
 
 Open points
 -----------

@@ -336,5 +336,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 0
      - 5,442
      - cqm_top_eco.rst
+   * - cqm_bank
+     - release 1.0: ``make signoff`` from a clean clone on an empty cache, ``--record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28), figures equal to route run 8
+     - 97350c0
+     - GDS, sign-off, release bars, hand-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - release.rst
+   * - cqm_top
+     - release 1.0: router passes as run 8, same 14 ECO swaps, ``--record`` SIGNOFF PASS (28), ``--release`` SIGNOFF PASS (29), own checks and hand-off, 16 of 16 steps
+     - 97350c0
+     - GDS, ECO, sign-off, release bars, hand-off
+     - +58.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,441
+     - release.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

@@ -1,62 +1,98 @@
-Kokand-CQM release run: ``make signoff`` from a clean checkout
-================================================================
+Kokand-CQM release 1.0
+======================
 
-Commit c78334f, cloned afresh with an empty ``build/``, on a 15-core machine, by ``make signoff`` (``scripts/signoff_steps.sh``): the bank at 8 threads, the top's flow stages at 14 (``TOP_NUM_CORES``), ``signoff run`` at ``-j 8``. Other jobs (bench and mutant runs of the next commits) ran beside it, so its times are longer than on an idle machine. It is the first time that the script ran to its end. It printed::
+Release 1.0 is commit 97350c0, whose design, constraints, flow and checks are those of fc70069 (the commits between them changed only records and documents). It was cloned afresh on 24 December 2026 into a folder with an empty ``build/``, on a 15-core machine whose cache was empty, and built and judged by ``make signoff`` (``scripts/signoff_steps.sh``): the bank at 8 threads, the top's flow stages at 14 (``TOP_NUM_CORES``), ``signoff run --record`` at ``-j 8`` and the two ``--release`` runs at ``-j 4`` each. CI in another fresh clone ran beside the first 17 minutes of the bank's build, and sign-off drc runs with other seeds (below) beside the release bars of the top. The script printed::
 
-    PASS bank_build (2937 s)
-    PASS bank_views (84 s)
-    PASS bank_signoff (716 s)
-    PASS top_build (6372 s)
-    PASS top_signoff (2463 s)
-    PASS vt_mix (3 s)
-    PASS scan_shift (1201 s)
+    PASS bank_build (2654 s)
+    PASS bank_views (78 s)
+    PASS bank_signoff (707 s)
+    PASS top_build (5518 s)
+    PASS top_signoff (1832 s)
+    PASS vt_mix (2 s)
+    PASS bank_release (1060 s)
+    PASS scan_shift (1136 s)
     PASS x_after_reset (2 s)
     PASS ir_sum (0 s)
-    PASS flat_timing (533 s)
-    PASS floorplan (5 s)
-    PASS pin_strip (7 s)
+    PASS flat_timing (437 s)
+    PASS floorplan (8 s)
+    PASS pin_strip (5 s)
     PASS leaf_split (1 s)
-    signoff: 13 passed, 0 failed
+    PASS top_release (3782 s)
+    PASS handoff (616 s)
+    signoff: 16 passed, 0 failed
 
-The whole run took 3 hours 59 minutes (``real 238m44s``; 23:39 to 03:38 UTC).
+The whole run took 4 hours 13 minutes (10:38 to 14:51 UTC).
 
 Bank
 ----
 
-- ``bank_build``: synthesis to the routed, filled database and GDS (``make bank-final``), 49 minutes.
-- ``bank_views``: the abstract (M6 cut back by 1.152 um along the pin edge after ``flow/bank/pin_strip.py`` found no M6 shape of the routed bank within spacing of it) and one Liberty view a corner, each written in a session of its own.
-- ``bank_signoff``: ``SIGNOFF PASS cqm_bank: 27 passed``. Setup +9.339 ps at SS, hold +7.456 ps at FF, 36.388 mW, 21,746 cells after synthesis, 3,089.9 um2 of cells, die 14,590 um2. These are bank route run 8's figures to the last digit that the records give (setup +9.3, hold +7.5 ps).
+- ``bank_build``: synthesis to the routed, filled database and GDS (``make bank-final``), 44 minutes.
+- ``bank_views``: the abstract, with M6 cut back along the pin edge after the strip check of the routed bank, and one Liberty view a corner, each written in an OpenROAD session of its own.
+- ``bank_signoff``: ``signoff run signoff/cqm_bank.toml --record -j 8`` printed ``SIGNOFF PASS cqm_bank: 27 passed``. Its ``record`` check wrote 24 figures to runs/signoff.csv, which came out equal to the file in the commit, so the file did not change. Setup +9.339 ps at SS, hold +7.456 ps at FF, 36.388 mW, 21,746 cells after synthesis, 3,089.9 um2 of cells, die 14,590 um2 (goal ``die_area_um2`` passed), utilization 52.03%. The mutant draw caught 29 of 30 and 19 of 20 (survivors 20 and 96).
+- ``bank_release``: ``signoff run signoff/cqm_bank.toml --release -j 4 --out build/signoff/cqm_bank_release`` printed::
+
+      PASS  record       26 of 26 items passed, 0 s
+      SIGNOFF PASS cqm_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Top
 ---
 
-- ``top_build``: placement to the ECO stage (``make top-place top-cts top-grt top-route top-final top-eco``). The detailed router's violation counts by pass were 17366, 2929, 2285, 179, 16 and 0, the same as top run 8's; it took 75 minutes (65 in run 8, at the same thread count on a machine without other jobs). Before the ECO: setup +58.39 ps at SS, hold -3.78 ps at FF. The ECO made the same 14 swaps of launching flip-flops from LVT to RVT as in run 8 and ended at setup +58.39 ps and hold +4.51 ps at FF, with no route change.
-- ``top_signoff``: ``SIGNOFF PASS cqm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``. Setup +58.386 ps, hold +4.513 ps, 307.49 mW, 5,440.9 um2 of the top's own cells, 28,384 cells after synthesis, 33,238 timed endpoints. drc passed on the command's 363 sampled windows of 1,815 (``note: the deck ran on 363 of the die's 1815 windows``). Every figure equals top run 8's sign-off.
-- The mutant check in that run passed with the bench of c78334f and named survivors 20, 22 and 93 (the same three as before). The bench of commit b500e61 catches 20 and 22, and ``make formal-command-hold`` proves that 93 changes no table write (doc/verification.rst, Mutants).
+- ``top_build``: placement to the ECO stage (``make top-place top-cts top-grt top-route top-final top-eco``), 92 minutes. The detailed router counted 17366, 2929, 2285, 179, 16 and 0 violations by pass, as in top run 8. Before the ECO stage, setup was +58.39 ps at SS and hold -3.78 ps at FF. The stage made the same 14 swaps of launching flip-flops from LVT to RVT as in run 8 and needed no buffering, so its whole-top reroute did not run. Hold at FF is +4.51 ps.
+- ``top_signoff``: ``signoff run signoff/cqm_top.toml --record -j 8`` printed ``SIGNOFF PASS cqm_top: 28 passed``. It wrote 26 figures to runs/signoff.csv, again equal to the committed file. Setup +58.386 ps at SS, hold +4.513 ps at FF, clock slew 33.1 ps at TT, 307.49 mW, 5,440.9 um2 of the top's own cells, 28,384 cells after synthesis, 33,238 timed endpoints, drop 1.668% (VDD). The mutant draw caught 30 of 30 and 19 of 20 (survivor 93).
+- ``top_release``: ``signoff run signoff/cqm_top.toml --release -j 4 --out build/signoff/cqm_top_release`` printed::
+
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       28 of 28 items passed, 0 s
+      SIGNOFF PASS cqm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  It took 63 minutes, of which drc was most (the top's two other seeds ran beside it). ``levels`` read the bank's ``--release`` run. The mutant draw caught 30 of 30 and 19 of 20 again.
+
+In both levels' runs the ``lock`` check had no locked copy to compare beside the clone, as in every clean-clone run; CI judges it. drc ran on the command's sample of windows, 36 of the bank's 165 and 363 of the top's 1,815.
 
 Project's own checks
 --------------------
 
-All on this run's databases (bank ``6_final.odb``, top ``final.odb`` after the ECO), with the flow's parasitics:
+All on this run's databases (bank ``6_final.odb``, top ``final.odb`` after the ECO stage):
 
-- ``make vt-mix``: SLVT 25.8% of the bank's 22,585 cells, 24.8% of the top's own 35,078, 25.7% of the whole 215,758. ``PASS vt_mix``.
-- ``make scan-shift scan-shift-top``: ``PASS scan_shift: every flip-flop of cqm_bank shifts on one of 4 chains`` and ``... of cqm_top shifts on one of 37 chains`` (Icarus, 20 minutes, most of it the top).
-- ``make x-after-reset``: every control output of both levels known under reset and after release.
-- ``make ir-sum``: VDD 0.344 + 1.668 = 2.013%, VSS 0.508 + 1.332 = 1.840%, against 3%.
-- ``make flat-timing``: func at SS setup +9.3 ps and hold +27.1 ps; func at FF hold +4.5 ps; shift at SS setup +355.1 ps; shift at FF hold +4.5 ps; PASS in all four sessions.
-- ``make top-check-floorplan bank-check-floorplan``: PASS on the placed databases; channels 7.992 um below the spine and 9.960 to 10.008 um above it; the L's utilization 84.3%.
-- ``make bank-pin-strip-bad``: the strip check fails on a 1.3 um strip, as it must.
-- ``make top-leaf-split-test``: 10 splits, 807 leaves, farthest flip-flop 29.1 um from its leaf buffer at a reach of 30 um.
+.. list-table::
+   :header-rows: 1
 
-Every figure equals the one recorded for top run 8 and bank route run 8.
+   * - Step
+     - Result
+   * - ``vt_mix``
+     - SLVT 25.8% of the bank's 22,585 cells, 24.8% of the top's own 35,078, 25.7% of the whole 215,758
+   * - ``scan_shift``
+     - every flip-flop shifts on one of the bank's 4 chains and the top's 37 (Icarus, 19 minutes)
+   * - ``x_after_reset``
+     - every control output of both levels known under reset and after release
+   * - ``ir_sum``
+     - VDD 0.344 + 1.668 = 2.013%, VSS 0.508 + 1.332 = 1.840%, against 3%
+   * - ``flat_timing``
+     - func setup +9.3 ps at SS, hold +4.5 ps at FF; shift setup +355.1 ps at SS, hold +4.5 ps at FF
+   * - ``floorplan``
+     - channels 7.992 um below the spine and 9.960 to 10.008 um above it; bank utilization 52.03% placed and routed; the routed bank with one SRAM removed fails at 47.15%, as it must
+   * - ``pin_strip``
+     - the strip check fails on a 1.3 um strip, as it must
+   * - ``leaf_split``
+     - 10 splits, 807 leaves, farthest flip-flop 29.1 um from its leaf buffer at a reach of 30 um
 
-After the run
--------------
+Hand-off
+--------
 
-The bench changed after c78334f (commit b500e61, the hot run's triples and next-group rounds). With that bench, on this run's databases:
+``make handoff handoff-bad`` wrote the 27 files of the hand-off from the databases that the two ``--record`` runs judged, and each spoilt input failed as it must (runs/handoff.rst, with the manifest). The flat timing summary in the hand-off repeats the figures of ``flat_timing`` above.
 
-- ``signoff run signoff/cqm_top.toml --only gatesim,bench -j 8``: gatesim 24 of 24 and bench 16 of 16 passed on the top's final netlist.
-- ``signoff run signoff/cqm_bank.toml --only lock,design,bench,gatesim,mutants,coverage -j 4``: every check passed; the mutant draw catches 28 of 30 and 19 of 20.
-- ``signoff run signoff/cqm_top.toml --only lock,design,bench,mutants,coverage -j 3`` (RTL only): every check passed; the draw catches 30 of 30 and 19 of 20.
+Figures against the run before
+------------------------------
 
-Not done: a second ``make signoff`` on a later commit; the records of this run were taken from its logs, not written by ``--record``.
+The run before is the clean ``make signoff`` of c78334f (below). Every timing, power, area, drop, router and ECO figure is equal to the digit that the reports give. What differs:
+
+- The check counts. The bank's ordinary run now also judges the goal ``die_area_um2`` (the outline joined the limits after c78334f), and under ``--record`` the ``record`` check writes the figures rather than comparing them, so the bank printed 27 passed as before and the top 28 (29 before, when ``record`` compared). The ``--release`` runs, which the run before did not have, add ``record`` back.
+- The mutant draws. The bench of 491a5c2 catches the bank's survivor 2 and, at the top, survivors 20 and 22 of the run before, which leaves the bank at 29 of 30 and the top at 30 of 30.
+- The bench time. The twelve bench runs took 32.5 s (bank's ``--record`` run) and 24.4 s (its ``--release`` run), and 23.4 and 24.3 s at the top (``rtl_simulation_s`` in each report), with no note on the 40 s limit. Runs of the same bench beside other jobs at a load of about 20 had read 41 to 44 s.
+- The times. The run before had bench and mutant runs of later commits beside it (bank build 49 minutes, top build 106); this one had less beside it (44 and 92).
+
+Earlier run: ``make signoff`` of c78334f
+----------------------------------------
+
+On 23 and 24 December 2026 (23:39 to 03:38 UTC, 3 hours 59 minutes), with bench and mutant runs of the next commits beside it, ``make signoff`` of c78334f printed 13 PASS lines and ``signoff: 13 passed, 0 failed``: ``bank_build`` 2937 s, ``bank_views`` 84 s, ``bank_signoff`` 716 s (``SIGNOFF PASS cqm_bank: 27 passed``), ``top_build`` 6372 s, ``top_signoff`` 2463 s (``SIGNOFF PASS cqm_top: 29 passed``), and the eight own checks as above. That version of the script had no ``--record``, release bars or hand-off step, and the records of that run were taken from its logs. Its figures are the ones that this run repeats.

@@ -8,7 +8,14 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 
 ## Release
 
-Both levels are signed off under the release bars. `signoff run --release` printed `SIGNOFF PASS cqm_bank: 29 passed` and `SIGNOFF PASS cqm_top: 30 passed` on the databases that `make signoff` rebuilt from a clean checkout of c78334f (runs/release_bars.rst, runs/release.rst), and the project's own checks pass on them. signoff/pending is empty. Release 1.0 is not yet recorded: it is the clean `make signoff` run of one commit, with `--record`, the release bars of both levels and `make handoff`, and no such run of the present head has ended yet.
+Release 1.0 is commit 97350c0. Both levels are signed off under the release bars. `make signoff` ran from a clean clone of that commit, with an empty build folder, and finished all 16 of its steps in 4 hours 13 minutes (runs/release.rst):
+
+- Each level was signed off with `--record`, which wrote runs/signoff.csv. The bank printed `SIGNOFF PASS cqm_bank: 27 passed` and the top `SIGNOFF PASS cqm_top: 28 passed`.
+- Both levels then passed the release bars, with `SIGNOFF PASS cqm_bank: 28 passed` and `SIGNOFF PASS cqm_top: 29 passed` under `signoff run --release`.
+- The project's own checks passed.
+- `make handoff` wrote the hand-off views with their manifest (runs/handoff.rst).
+
+signoff/pending is empty. What remains open is listed below.
 
 The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the bank's outline, which the bank's limits now carry as a goal. A later RTL change needs a reason from a report, a review or a failing test (Kokand-CQM specification).
 
@@ -16,22 +23,22 @@ The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the 
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Latency, credit to message, every bank | at most 15, equal for all | 14 for every bank | bench `test=workload`; `signoff run --record` at both levels on the databases of c78334f, tree of 30e13a2 |
+| Latency, credit to message, every bank | at most 15, equal for all | 14 for every bank | bench `test=workload`; release 1.0 (97350c0), `--record` and `--release` at both levels |
 | Throughput, spread over banks | 8.0 credits per cycle | 8.0 | as above |
 | Throughput, one hot bank | 4.0 credits per cycle | 4.0 | as above |
-| Core clock, bank routed | 941 ps | setup +9.339 ps at SS, hold +7.456 ps at FF, extracted parasitics | `signoff run signoff/cqm_bank.toml --release`, databases of c78334f (bank route run 8's figures) |
-| Core clock, top routed | 941 ps | setup +58.386 ps at SS, hold +4.513 ps at FF, every mode at SS, TT and FF; clock slew 33.1 ps at TT against 60 | `signoff run signoff/cqm_top.toml --release`, databases of c78334f (top run 8's figures) |
-| Bank outline | 14,580 to 14,600 um2, fixed at RTL freeze | 14,590 um2 (100.44 by 145.26 um) | sign-off goal `die_area_um2`, `--release` run of the bank |
-| Bank utilization | 52% at the routed stage | 52.03% of the 14,392 um2 core (cells, taps and macros) | `make bank-check-routed`, databases of c78334f |
-| Cells per bank | about 22,000 | 21,746 after synthesis | sign-off `synth_cells` |
-| Top's own cells | limit 32,000 after synthesis; planned size corrected to about 28,400 (Kokand-CQM specification, Sizes) | 28,384 after synthesis; 35,078 routed, of which 3,814 hold buffers and 1,192 clock-tree buffers | sign-off `synth_cells`; count of the release build of c78334f |
-| SLVT share | at most 28% | bank 25.8%, top 24.8%, whole design 25.7% (routed) | `make vt-mix`, release run of c78334f |
-| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, release run of c78334f |
-| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.344% VDD, 0.508% VSS (pins as sources); top 1.668% VDD, 1.332% VSS (M9 bump sites as sources); both levels added 2.013% VDD, 1.840% VSS | sign-off `ir` at both levels and `make ir-sum`, release run of c78334f |
-| Flat timing across both levels | no negative slack | func setup +9.3 ps at SS, hold +4.5 ps at FF; shift setup +355.1 ps at SS, hold +4.5 ps at FF | `make flat-timing` and `make handoff`, databases of c78334f |
-| Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; 20 proved by `make formal-port-read-select`) | `signoff run signoff/cqm_bank.toml --only lock,design,bench,mutants,coverage`, bench of 491a5c2 |
-| Mutants, top | 26 of 30 and 14 of 20 | 30 and 19 (survivor 93, the command-data load condition, proved to change no table write by `make formal-command-hold`) | `--release` run of the top, bench of 491a5c2 |
-| DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample) and lvs; the top's detailed route ends with no violation | `--release` runs of both levels, databases of c78334f |
+| Core clock, bank routed | 941 ps | setup +9.339 ps at SS, hold +7.456 ps at FF, extracted parasitics | release 1.0 (97350c0), bank `--release`; equal to bank route run 8 |
+| Core clock, top routed | 941 ps | setup +58.386 ps at SS, hold +4.513 ps at FF, every mode at SS, TT and FF; clock slew 33.1 ps at TT against 60 | release 1.0 (97350c0), top `--release`; equal to top run 8 |
+| Bank outline | 14,580 to 14,600 um2, fixed at RTL freeze | 14,590 um2 (100.44 by 145.26 um) | sign-off goal `die_area_um2`, release 1.0 (97350c0) |
+| Bank utilization | 52% at the routed stage | 52.03% of the 14,392 um2 core (cells, taps and macros) | `make bank-check-routed`, release 1.0 (97350c0) |
+| Cells per bank | about 22,000 | 21,746 after synthesis | sign-off `synth_cells`, release 1.0 (97350c0) |
+| Top's own cells | limit 32,000 after synthesis; planned size corrected to about 28,400 (Kokand-CQM specification, Sizes) | 28,384 after synthesis; 35,078 routed, of which 3,814 hold buffers and 1,192 clock-tree buffers | sign-off `synth_cells`; count of the release build of c78334f; `make vt-mix` of release 1.0 (97350c0) counts the same 35,078 |
+| SLVT share | at most 28% | bank 25.8%, top 24.8%, whole design 25.7% (routed) | `make vt-mix`, release 1.0 (97350c0) |
+| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, release 1.0 (97350c0) |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.344% VDD, 0.508% VSS (pins as sources); top 1.668% VDD, 1.332% VSS (M9 bump sites as sources); both levels added 2.013% VDD, 1.840% VSS | sign-off `ir` at both levels and `make ir-sum`, release 1.0 (97350c0) |
+| Flat timing across both levels | no negative slack | func setup +9.3 ps at SS, hold +4.5 ps at FF; shift setup +355.1 ps at SS, hold +4.5 ps at FF | `make flat-timing` and `make handoff`, release 1.0 (97350c0) |
+| Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; 20 proved by `make formal-port-read-select`) | release 1.0 (97350c0), both bank runs |
+| Mutants, top | 26 of 30 and 14 of 20 | 30 and 19 (survivor 93, the command-data load condition, proved to change no table write by `make formal-command-hold`) | release 1.0 (97350c0), both top runs |
+| DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample) and lvs; the top's detailed route ends with no violation | release 1.0 (97350c0), `--release` runs of both levels |
 
 The SRAMs have a typical-only timing view, which every corner reads with a 10% derate, so every figure that crosses an SRAM is an estimate. The kit has one set of extraction rules, which every corner reads. The top is timed on the bank's Liberty views, and flat timing across both levels stands beside it.
 
@@ -40,8 +47,7 @@ The SRAMs have a typical-only timing view, which every corner reads with a 10% d
 These are listed with their reasons in doc/verification.rst, doc/integration.rst and the run records.
 
 - The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815); the rest of the die has not been run through the deck.
-- The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL; a proof did not finish in 30 minutes.
-- The twelve bench runs took 41 s together under a load of about 20 on 15 cores, where the command asks for under 40 s; no measurement on an idle machine was possible.
+- The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
 - The second scheduler core stands in MY, where the notch pins on M5 and the north pins on M7 cannot both lie on the routing tracks: one set lands 0.008 um off them. No drop analysis of the mirrored block exists (doc/integration.rst).
 - The hand-off's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`, and each SPEF is tied to its judged database only through the flow's result folders (runs/handoff.rst).
