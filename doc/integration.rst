@@ -3,7 +3,7 @@ Kokand-CQM integration
 
 ``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
 
-Figures come from the release run, ``make signoff`` from a clean checkout of commit c78334f, whose databases and sign-off figures equal those of top run 8 and bank route run 8 (Kokand-CQM release run). The clock insertion delays were measured on the release run's final database (Insertion delay, below). Figures that rest on the bank's abstract or timing views, or on the SRAMs' typical-only model, are marked as estimates.
+Figures come from the clean ``make signoff`` runs of commit c78334f and of release 1.0 (commit 97350c0), whose sign-off figures, router counts and ECO swaps equal those of top run 8 and bank route run 8 (Kokand-CQM release 1.0). The clock insertion delays were measured on the final database of the run of c78334f (Insertion delay, below), and were not measured again on release 1.0's. Figures that rest on the bank's abstract or timing views, or on the SRAMs' typical-only model, are marked as estimates.
 
 Outline
 -------

@@ -1,7 +1,7 @@
 Kokand-CQM release 1.0
 ======================
 
-Release 1.0 is commit 97350c0, whose design, constraints, flow and checks are those of fc70069 (the commits between them changed only records and documents). It was cloned afresh on 24 December 2026 into a folder with an empty ``build/``, on a 15-core machine whose cache was empty, and built and judged by ``make signoff`` (``scripts/signoff_steps.sh``): the bank at 8 threads, the top's flow stages at 14 (``TOP_NUM_CORES``), ``signoff run --record`` at ``-j 8`` and the two ``--release`` runs at ``-j 4`` each. CI in another fresh clone ran beside the first 17 minutes of the bank's build, and sign-off drc runs with other seeds (below) beside the release bars of the top. The script printed::
+Release 1.0 is commit 97350c0, whose design, constraints, flow and checks are those of fc70069 (the commits between them changed only records and documents). It was cloned afresh on 24 December 2026 into a folder with an empty ``build/``, on a 15-core machine whose cache was empty, and built and judged by ``make signoff`` (``scripts/signoff_steps.sh``): the bank at 8 threads, the top's flow stages at 14 (``TOP_NUM_CORES``), ``signoff run --record`` at ``-j 8`` and the two ``--release`` runs at ``-j 4`` each. CI in another fresh clone ran beside the first 17 minutes of the bank's build, and sign-off drc runs with other seeds (Seeds of the drc sample, below) beside the release bars. The script printed::
 
     PASS bank_build (2654 s)
     PASS bank_views (78 s)
@@ -91,6 +91,32 @@ The run before is the clean ``make signoff`` of c78334f (below). Every timing, p
 - The mutant draws. The bench of 491a5c2 catches the bank's survivor 2 and, at the top, survivors 20 and 22 of the run before, which leaves the bank at 29 of 30 and the top at 30 of 30.
 - The bench time. The twelve bench runs took 32.5 s (bank's ``--record`` run) and 24.4 s (its ``--release`` run), and 23.4 and 24.3 s at the top (``rtl_simulation_s`` in each report), with no note on the 40 s limit. Runs of the same bench beside other jobs at a load of about 20 had read 41 to 44 s.
 - The times. The run before had bench and mutant runs of later commits beside it (bank build 49 minutes, top build 106); this one had less beside it (44 and 92).
+
+Seeds of the drc sample
+-----------------------
+
+The drc check runs the deck on a drawn sample of windows, and ``--seed`` draws others. Beside the release bars, ``signoff run signoff/NAME.toml --only drc --seed N -j J`` ran on this run's databases, each into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Windows a run
+     - Result
+     - Time a run
+   * - cqm_bank
+     - 1 to 8, one after another at ``-j 2``
+     - 36 of 165
+     - ``PASS drc 3 of 3 items passed`` in each, no violation
+     - 472 to 709 s
+   * - cqm_top
+     - 1 and 2, side by side at ``-j 3``
+     - 363 of 1,815
+     - ``PASS drc 3 of 3 items passed`` in each, no violation
+     - 4,243 and 4,315 s
+
+Each printed ``SIGNOFF PARTIAL``, as a run with ``--only`` does. The draws overlap, and the command does not report which windows a draw took, so the number of distinct windows checked in all was not counted. With the release runs' own draws, the bank's nine draws hold 324 window runs over its 165 windows, and the top's three draws 1,089 over its 1,815. Windows that no draw took have not been run through the deck.
 
 Earlier run: ``make signoff`` of c78334f
 ----------------------------------------

@@ -38,7 +38,7 @@ The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the 
 | Flat timing across both levels | no negative slack | func setup +9.3 ps at SS, hold +4.5 ps at FF; shift setup +355.1 ps at SS, hold +4.5 ps at FF | `make flat-timing` and `make handoff`, release 1.0 (97350c0) |
 | Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; 20 proved by `make formal-port-read-select`) | release 1.0 (97350c0), both bank runs |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 and 19 (survivor 93, the command-data load condition, proved to change no table write by `make formal-command-hold`) | release 1.0 (97350c0), both top runs |
-| DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample) and lvs; the top's detailed route ends with no violation | release 1.0 (97350c0), `--release` runs of both levels |
+| DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample; also with seeds 1 to 8 at the bank and 1 and 2 at the top) and lvs; the top's detailed route ends with no violation | release 1.0 (97350c0), `--release` runs of both levels |
 
 The SRAMs have a typical-only timing view, which every corner reads with a 10% derate, so every figure that crosses an SRAM is an estimate. The kit has one set of extraction rules, which every corner reads. The top is timed on the bank's Liberty views, and flat timing across both levels stands beside it.
 
@@ -46,7 +46,7 @@ The SRAMs have a typical-only timing view, which every corner reads with a 10% d
 
 These are listed with their reasons in doc/verification.rst, doc/integration.rst and the run records.
 
-- The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815); the rest of the die has not been run through the deck.
+- The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases, but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
 - The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
 - The second scheduler core stands in MY, where the notch pins on M5 and the north pins on M7 cannot both lie on the routing tracks: one set lands 0.008 um off them. No drop analysis of the mirrored block exists (doc/integration.rst).
