@@ -27,7 +27,7 @@ set targets {
     pin_sides {crd_* west reg_* north rst_n north clk north scan_* north}
     message_lanes {notch_west {0 1 2} notch_north {3 4 5 6 7}}
     message_bits 32
-    edge_layers {west M4 north M7 notch_north M5 notch_west M4}
+    edge_layers {west M4 north M7 notch_north M7 notch_west M4}
     bank_master cqm_bank
     bank_rows {south {orientation R0 banks {0 1 2}} north {orientation MX banks {3 4 5 6 7}}}
     bank_edge_um 0.27

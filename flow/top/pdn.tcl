@@ -34,10 +34,15 @@ set egress_middle [ord::dbu_to_microns [expr {($egress_x0 + $egress_x1) / 2}]]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -number_of_straps 1 \
   -offset [expr {$egress_middle - 0.096 - [ord::dbu_to_microns [[$block getCoreArea] xMin]]}]
 
-# M9 at half the M8 pitch, so that no point of a bank's M6 straps lies more than 5.4 um
-# from a via stack of either rail
+# M9 straps of each rail every 10.8 um, so that no point of a bank's M6 straps lies more
+# than 5.4 um from a via stack of either rail. VDD stands half a pitch from VSS, so that the
+# pattern mirrored about any vertical line is a shift of itself and a second core in MY
+# lands on the same bump array. The offset puts the straps' centres at VSS 5.008 and VDD
+# 10.408 um: on a multiple of 0.008 um, a core in MY can meet the chip's M7 tracks and its
+# bump columns at once, and at these values it does so abutting a core in R0 (0.016 um
+# apart), where other offsets leave a gap of up to 129.6 um.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.982
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 

@@ -105,7 +105,9 @@ for {set chain 0} {$chain < 37} {incr chain} {
 put_channel_pins [lrange $pins 0 36] [lindex $channel_middles 2] $die_y1
 put_channel_pins [lrange $pins 37 end] [lindex $channel_middles 3] $die_y1
 
-# notch, north edge: messages of banks 3 to 7, west to east
+# Notch, north edge: messages of banks 3 to 7, west to east. These are on M7 like the north
+# edge's pins, so that a single track condition puts every vertical pin on the chip's
+# tracks in MY as in R0; with M5 here no placement in MY met both layers' conditions.
 set pins {}
 for {set b 3} {$b < 8} {incr b} {
   lappend pins "msg_valid\[$b\]" {*}[bus_bits msg_data [expr {32 * $b}] [expr {32 * $b + 31}]]
@@ -113,7 +115,7 @@ for {set b 3} {$b < 8} {incr b} {
 set pitch [expr {($die_x1 - $notch_x - 2.0) / [llength $pins]}]
 set x [expr {$notch_x + 1.0 + $pitch / 2}]
 foreach pin $pins {
-  put_pin $pin M5 [track_of M5 $x x] $notch_y north
+  put_pin $pin M7 [track_of M7 $x x] $notch_y north
   set x [expr {$x + $pitch}]
 }
 

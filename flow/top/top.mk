@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-pin-order top-picture top-early \
-  top-cts top-grt top-route top-final top-eco top-route-picture top-bumps \
+  top-cts top-grt top-route top-final top-eco top-route-picture top-bumps top-bumps-bad \
   top-check-floorplan top-check-floorplan-bad top-leaf-split-test
 
 # the netlist alone needs no view of the bank
@@ -94,9 +94,18 @@ early: top-early
 # bump sites of the top and the static drop sources under them, written into the sign-off
 # configuration's part that the generator owns; the grid is the floorplan's
 TOP_BUMP_PITCH_UM = 43.2
+TOP_BUMP_COLUMN_PITCH_UM = 32.4
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
-	BUMP_ODB=$< BUMP_TOML=signoff/cqm_top.bumps.toml BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_STRAP_PITCH_UM=21.6 \
+	BUMP_ODB=$< BUMP_TOML=signoff/cqm_top.bumps.toml BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_COLUMN_PITCH_UM=$(TOP_BUMP_COLUMN_PITCH_UM) \
 	  openroad -no_init -exit scripts/bump_sites.tcl -log $(TOP_OUT)/bumps.log
+
+# at release 1.0's column pitch each VSS column falls on a VDD strap, which must fail
+top-bumps-bad: $(TOP_RESULTS)/2_floorplan.odb
+	mkdir -p $(TOP_OUT)
+	BUMP_ODB=$< BUMP_TOML=$(TOP_OUT)/bumps_bad.toml BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_COLUMN_PITCH_UM=43.2 \
+	  openroad -no_init -exit scripts/bump_sites.tcl >$(TOP_OUT)/bumps_bad.log 2>&1; test $$? -eq 1
+	grep -q "VSS column at x = .* lies on no VSS strap" $(TOP_OUT)/bumps_bad.log
+	test ! -e $(TOP_OUT)/bumps_bad.toml
 
 # the chains are stitched in placement, so the rules are judged on the placed top; all
 # but the scan rules can also be run on the floorplan (TOP_CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb)
