@@ -12,6 +12,7 @@ import sys
 import tomllib
 
 LEVELS = ("cqm_bank", "cqm_top")
+BUMPS = "signoff/cqm_top.bumps.toml"
 FLOW_RESULTS = {"cqm_bank": "build/*/results/asap7/cqm_bank/*", "cqm_top": "build/*/results/asap7/cqm_top/*"}
 
 digests = {}
@@ -145,6 +146,7 @@ class Handoff:
 
         for level in LEVELS:
             self.check_spef(level)
+        self.check_bumps()
         return self.problems
 
     def judged(self, level, path):
@@ -158,6 +160,31 @@ class Handoff:
             self.stale(actual, f"not among the inputs of {self.runs[level]}")
         elif sha256(actual) != report["inputs"][path]:
             self.stale(actual, f"SHA-256 differs from the one that {self.runs[level]} judged")
+
+    # The bump file is part of the top's sign-off configuration, whose files the report does
+    # not list among its inputs. It is tied to the run by the ir check's note of the source
+    # points it fed on each rail, which must equal the file's, and by its date.
+    def check_bumps(self):
+        path = self.read(BUMPS)
+        report = self.reports.get("cqm_top")
+        if not os.path.isfile(path):
+            self.problems.append(f"missing: {path}")
+            return
+        if report is None:
+            return
+        with open(path, "rb") as stream:
+            sources = tomllib.load(stream).get("power", {}).get("sources", {})
+        notes = " ".join(report.get("checks", {}).get("ir", {}).get("notes", []))
+        fed = dict(re.findall(r"(\w+) at the (\d+) points of power\.sources", notes))
+        if not fed:
+            self.stale(path, f"the ir check of {self.runs['cqm_top']} names no points of power.sources")
+        elif {net: str(len(points)) for net, points in sources.items()} != fed:
+            counts = ", ".join(f"{net} {len(points)}" for net, points in sources.items())
+            self.stale(path, f"holds {counts} source points, where {self.runs['cqm_top']} fed "
+                       + ", ".join(f"{net} {count}" for net, count in fed.items()))
+        report_path = os.path.join(self.runs["cqm_top"], "report.json")
+        if os.path.getmtime(path) > os.path.getmtime(report_path):
+            self.stale(path, f"newer than {report_path}")
 
     # Sign-off extracts its own parasitics, so a SPEF is tied to the judged database through
     # the flow: some result folder of the level must hold that database as 6_final.odb beside
@@ -192,6 +219,17 @@ class Handoff:
             path = top[f"bank.{corner}.lib"]
             views[f"bank_views/{os.path.basename(path)}"] = (
                 "cqm_bank", f"timing model at {tag}, as the top's sign-off read it", [path], both)
+        top_odb, top_spef = self.odb["cqm_top"], self.spef["cqm_top"]
+        views["top_views/cqm_top.lef"] = (
+            "cqm_top", "abstract of the L with the notch free and SYMMETRY Y, pins as placed, obstructions on M1 "
+            "to M9 opened 1.0 um deep in front of each signal pin", [top_odb], ["cqm_top"])
+        for corner, tag, key in (("slow", "SS", "slow"), ("typ", "TT", "typical"), ("fast", "FF", "fast")):
+            views[f"top_views/cqm_top_{corner}.lib"] = (
+                "cqm_top", f"timing model at {tag}, from the routed top with the flow's extraction and the "
+                "hand-off's func SDC, without the driving cell, with propagated clocks and zero source latency",
+                [top_odb, top_spef, top["func.sdc"], top[f"bank.{key}.lib"]], both)
+        views["power/cqm_top.bumps.toml"] = (
+            "cqm_top", "bump sites and drop sources that the top's sign-off ir read", [BUMPS], ["cqm_top"])
         for level in LEVELS:
             odb = self.odb[level]
             views[f"netlist/{level}.timing.v"] = (level, "netlist for timing, without physical-only cells", [odb], [level])
@@ -200,10 +238,11 @@ class Handoff:
                 level, "the flow's one extraction (the kit has one rule set), read at every corner",
                 [self.spef[level]], [level])
             for mode in ("func", "shift"):
-                view = f"constraints of the {mode} mode, as sign-off read them"
+                view = f"constraints of the {mode} mode as sign-off read them, self-contained"
                 if level == "cqm_bank" and mode == "func":
                     view += "; its port delays are the budgets that the top assumes at the bank's pins"
-                views[f"sdc/{level}.{mode}.sdc"] = (level, view, [self.files[level][f"{mode}.sdc"]], [level])
+                views[f"sdc/{level}.{mode}.sdc"] = (
+                    level, view, [self.files[level][f"{mode}.sdc"], odb, self.spef[level]], [level])
         views["pin_order/leaf_west.csv"] = (
             "cqm_top", "pin order of the west edge, for the leaf partition", [self.odb["cqm_top"]], ["cqm_top"])
         views["pin_order/transmit_notch.csv"] = (
@@ -223,7 +262,7 @@ class Handoff:
     def collect(self, out, work):
         views = self.plan()
         for name, (level, view, sources, judges) in views.items():
-            if name.split("/")[0] not in ("gds", "bank_views", "spef", "sdc"):
+            if name.split("/")[0] not in ("gds", "bank_views", "spef", "power"):
                 continue
             target = os.path.join(out, name)
             os.makedirs(os.path.dirname(target), exist_ok=True)
@@ -250,7 +289,18 @@ class Handoff:
                 stream.write(lines)
         return 0
 
-    def manifest(self, out):
+    # what scripts/handoff_sdc.py resolved in a hand-off SDC
+    def resolved(self, work, name):
+        summary = os.path.join(work, "sdc", os.path.basename(name)[:-len(".sdc")] + ".json")
+        if not os.path.isfile(summary):
+            sys.exit(f"handoff: {summary} is missing, so {name} was not made by scripts/handoff_sdc.py")
+        with open(summary) as stream:
+            made = json.load(stream)
+        pins = "; ".join(f"at_mean_arrival {clock} as -reference_pin {pin}" for clock, pin in made["answers"])
+        return (f"; {pins or 'no at_mean_arrival'}, resolved on the routed database at SS, TT and FF; "
+                f"{made['branches']} SIGNOFF_MODE branches taken as in sign-off; the helper's source line removed")
+
+    def manifest(self, out, work):
         views = self.plan()
         found = sorted(os.path.relpath(os.path.join(folder, name), out)
                        for folder, _, names in os.walk(out) for name in names)
@@ -270,6 +320,8 @@ class Handoff:
                 path = os.path.join(out, name)
                 if name == "gds/cqm_top.gds" and sha256(path) != sha256(sources[0]):
                     view += "; merged by make handoff, so not the file that sign-off judged"
+                if name.startswith("sdc/"):
+                    view += self.resolved(work, name)
                 writer.writerow([name, os.path.getsize(path), sha256(path), level, view, " ".join(sources),
                                  "; ".join(runs[judge] for judge in judges), revision])
         print(f"handoff: {len(views)} files listed in {out}/manifest.csv, commit {revision}")
@@ -314,7 +366,7 @@ def main():
     if options.step == "collect":
         return handoff.collect(options.out, options.work)
     if options.step == "manifest":
-        return handoff.manifest(options.out)
+        return handoff.manifest(options.out, options.work)
     return 0
 
 
