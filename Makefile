@@ -22,6 +22,8 @@ mutants-bank:
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/insertion.mk
+-include flow/chip/chip.mk
 
 # macro legality and supplies of the placed bank; the spoilt copy must fail with exit code 1
 BANK_PLACED_ODB = build/cqm_bank/results/asap7/cqm_bank/base/3_place.odb

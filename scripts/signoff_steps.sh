@@ -54,6 +54,7 @@ routed="CHECKS_BANK_ODB=build/cqm_bank/results/asap7/cqm_bank/base/6_final.odb C
   step floorplan make top-check-floorplan bank-check-floorplan bank-check-routed bank-check-routed-bad
   step pin_strip make bank-pin-strip-bad
   step leaf_split make top-leaf-split-test
+  step insertion_delay make insertion-delay insertion-delay-bad
 } &
 checks=$!
 
@@ -66,4 +67,7 @@ wait
 
 # the hand-off views, from the databases that the recorded runs judged
 step handoff make handoff handoff-bad
+
+# both cores placed on a chip floorplan from the hand-off alone
+step chip_trial make chip-trial chip-trial-bad
 finish

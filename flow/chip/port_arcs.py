@@ -263,7 +263,7 @@ def main():
             elif checked:
                 slack = min(PERIOD_PS[clock] - SETUP_UNCERTAINTY_PS - budget - value for clock, value in checked)
                 row.update(budget_ps=budget, period_ps=" ".join(str(PERIOD_PS[clock]) for clock in sorted({clock for clock, _ in checked})),
-                           slack_ss_ps=f"{slack:.1f}", fits_ss="yes" if slack >= 0 else "no")
+                           slack_from_pin_ss_ps=f"{slack:.1f}", fits_from_pin_ss="yes" if slack >= 0 else "no")
             elif port in models["slow"] and models["slow"][port]["arcs"]:
                 arc = "setup" if direction == "input" else "clock-to-output"
                 failures.append(f"{port} has no {arc} arc in the slow view, so its budget cannot be checked")
@@ -273,7 +273,7 @@ def main():
 
     columns = ["port", "direction", "group", "clock", "arcs"]
     columns += [f"{arc}_{TAGS[corner]}_ps" for arc in ("setup", "hold", "clock_to_output") for corner in CORNERS]
-    columns += ["budget_ps", "period_ps", "slack_ss_ps", "fits_ss"]
+    columns += ["budget_ps", "period_ps", "slack_from_pin_ss_ps", "fits_from_pin_ss"]
     with open(options.csv, "w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=columns)
         writer.writeheader()
@@ -281,7 +281,7 @@ def main():
 
     print(f"chip-trial: arcs: {len(rows)} ports of {options.abstract} in {options.csv}; "
           f"setup uncertainty {SETUP_UNCERTAINTY_PS} ps, outputs at {OUTPUT_LOAD_FF:g} fF")
-    print(f"{'group':<18} {'ports':>5} {'clock':<12} {'budget':>6} {'arc SS':>14} {'worst slack SS':>14}  fits at SS")
+    print(f"{'group':<18} {'ports':>5} {'clock':<12} {'budget':>6} {'arc SS':>14} {'worst slack SS':>14}  fits, counted from the pin")
     for name, _, direction, budget in GROUPS:
         members = [row for row in rows if row["group"] == name]
         if not members:
@@ -291,8 +291,8 @@ def main():
         if name == "clocks":
             column = None
         values = [float(row[column]) for row in members if column and row.get(column)]
-        slacks = [float(row["slack_ss_ps"]) for row in members if row.get("slack_ss_ps")]
-        fits = sum(row.get("fits_ss") == "yes" for row in members)
+        slacks = [float(row["slack_from_pin_ss_ps"]) for row in members if row.get("slack_from_pin_ss_ps")]
+        fits = sum(row.get("fits_from_pin_ss") == "yes" for row in members)
         clock = " ".join(sorted({row["clock"] for row in members}))
         arc = f"{min(values):.1f}..{max(values):.1f}" if values else "-"
         print(f"{name:<18} {len(members):>5} {clock:<12} {budget if budget is not None else '-':>6} {arc:>14} "
