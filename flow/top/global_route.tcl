@@ -76,3 +76,28 @@ foreach port [$block getBTerms] {
   incr north_nets
 }
 utl::report "North pin nets on the wide M7 rule: $north_nets"
+
+# The message lanes of banks 0 to 2 run about 150 um down the egress channel to the notch's
+# west edge. The global router put them on M3, side by side, and extracted they reached 391
+# ps of slew at SS against 320 (three nets of bank 2 in the build of e8f97d2), where the
+# estimate without coupling read under 270. M3 keeps a fifth of its tracks in the channel,
+# for the cells there, so that the long runs go down on M5 and M7.
+set spine_foot 0
+set channel_x0 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cqm_bank" && [$inst getOrient] eq "R0"} {
+    set spine_foot [expr {max($spine_foot, [[$inst getBBox] yMax])}]
+    set channel_x0 [expr {max($channel_x0, [[$inst getBBox] xMax])}]
+  }
+}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set x [[$points get $i] getX]
+  if {$x != [$die xMin] && $x != [$die xMax]} {
+    set notch_x $x
+  }
+}
+set egress [list [ord::dbu_to_microns $channel_x0] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns $notch_x] [ord::dbu_to_microns $spine_foot]]
+set_global_routing_region_adjustment $egress -layer M3 -adjustment 0.8
+utl::report "M3 kept to a fifth of its capacity in the egress channel, $egress um"

@@ -219,13 +219,12 @@ proc pin_edge {rect} {
   return {}
 }
 
-# The obstruction of a pin's layer is opened in front of each pin, from the edge to 1.0 um
-# inside it and as wide as the pin and the layer's spacing on each side. A pin reaches 0.5 um
-# in, so a chip wire on the pin's track can run onto it, or drop a via onto it, and keep its
-# line-end spacing to the obstruction. It turns onto the track outside the block, where the
-# chip keeps 2.16 um free along these edges (Kokand-CQM integration, Keep-out around the block).
-set window_depth_um 1.0
-
+# The obstruction of a pin's layer is opened over each pin's own shape, which reaches 0.5 um
+# in from the edge. A chip wire on the pin's track runs onto it, or drops a via onto it, and
+# turns onto the track outside the block, where the chip keeps 2.16 um free along these edges
+# (Kokand-CQM integration, Keep-out around the block). A wider or deeper opening, of the
+# layer's spacing each side and 1.0 um, showed wires of neighbouring pins' nets within the
+# spacing of it on the routed top, which a chip wire in the opening would have broken.
 proc spacing_um {layer} {
   expr {[[[ord::get_db_tech] findLayer $layer] getSpacing] / double($::dbu)}
 }
@@ -255,16 +254,7 @@ proc pin_windows {pins} {
       if {$edge eq ""} continue
       lassign $edge axis line inward
       lassign $rect x0 y0 x1 y1
-      set spacing [spacing_um $layer]
-      set depth [expr {$line + $inward * $::window_depth_um}]
-      set low [expr {min($line, $depth)}]
-      set high [expr {max($line, $depth)}]
-      if {$axis eq "x"} {
-        set window [list $low [expr {$y0 - $spacing}] $high [expr {$y1 + $spacing}]]
-      } else {
-        set window [list [expr {$x0 - $spacing}] $low [expr {$x1 + $spacing}] $high]
-      }
-      lappend windows [list $layer $window $name]
+      lappend windows [list $layer $rect $name]
     }
   }
   return $windows
@@ -378,7 +368,8 @@ if {$corner eq "typ" && !$check_only} {
 
   # nothing but the pin's own net may lie in its window or within the spacing of it
   set layers [lsort -unique [lmap window $windows {lindex $window 0}]]
-  set zones [lmap window $windows {grown [lindex $window 1] [spacing_um [lindex $window 0]]}]
+  # a shape exactly at the spacing is allowed, so the zone stops just short of it
+  set zones [lmap window $windows {grown [lindex $window 1] [expr {[spacing_um [lindex $window 0]] - 2 * $::tolerance - 0.001}]}]
   set shapes [layer_shapes $layers $zones]
   foreach window $windows zone $zones {
     lassign $window layer rect port
@@ -390,7 +381,7 @@ if {$corner eq "typ" && !$check_only} {
       }
     }
   }
-  puts "abstract: [llength $windows] pin windows $window_depth_um um deep, [llength $shapes] shapes near them"
+  puts "abstract: [llength $windows] pin windows over the pins' own shapes, [llength $shapes] shapes near them"
 
   set kept {}
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
