@@ -3,7 +3,7 @@ Kokand-CQM integration
 
 ``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
 
-Figures come from the clean ``make signoff`` runs of commit c78334f and of release 1.0 (commit 97350c0), whose sign-off figures, router counts and ECO swaps equal those of top run 8 and bank route run 8 (Kokand-CQM release 1.0). The clock insertion delays were measured on the final database of the run of c78334f (Insertion delay, below), and were not measured again on release 1.0's. Figures that rest on the bank's abstract or timing views, or on the SRAMs' typical-only model, are marked as estimates.
+Figures come from the clean ``make signoff`` runs of commit c78334f and of release 1.0 (commit 97350c0), whose sign-off figures, router counts and ECO swaps equal those of top run 8 and bank route run 8 (Kokand-CQM release 1.0). In this manual the release run is release 1.0's. The pins of the notch's north edge, the M9 straps and the bump sites follow commit e8f97d2 (release 1.1, not yet released), whose figures come from its floorplan and from top run 9 (cqm_top route record, Run 9): the pin positions, the bump sites and grid, the static drop and the clock insertion delays. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
 
 Outline
 -------
@@ -67,7 +67,7 @@ Channels between banks are 7.992 um wide in the lower row and 9.960 to 10.008 um
      - x from 318.744 to 327, y from 0 to 145.26, rows from x = 320.760
      - egress registers of banks 0 to 2, beside their pins
 
-Around each bank the rows keep 2 um from its sides (``MACRO_PLACE_HALO``, ``MACRO_ROWS_HALO_X``) and end 2.16 um short of its pin edge (``MACRO_ROWS_HALO_Y``). In that strip M6 is closed in the 1.08 um next to the edge, so that spine buses keep off the tracks where nets into bank pins turn (``flow/top/global_route.tcl``). The channels between the upper banks have no rows, and M2 and M3 are closed in them from the banks' pin edge up to the north edge, so that the north pins' nets go down on M5 or M7 rather than on M3, whose resistance took ``scan_in[5]`` over the slew limit in top run 6.
+Around each bank the rows keep 2 um from its sides (``MACRO_PLACE_HALO``, ``MACRO_ROWS_HALO_X``) and end 2.16 um short of its pin edge (``MACRO_ROWS_HALO_Y``). In that strip M6 is closed in the 1.08 um next to the edge, so that spine buses keep off the tracks where nets into bank pins turn (``flow/top/global_route.tcl``). The channels between the upper banks have no rows, and M2 and M3 are closed in them from the banks' pin edge up to the north edge, so that the north pins' nets go down on M5 or M7 rather than on M3, whose resistance took ``scan_in[5]`` over the slew limit in top run 6. The egress channel has rows, so M3 keeps a fifth of its capacity there at global routing, which sends the message lanes of banks 0 to 2 down on M5 and M7 (top run 9 had three of them over the slew limit on M3).
 
 Layers
 ~~~~~~
@@ -90,7 +90,7 @@ The top routes signals on M2 to M7 and carries the supply on M1, M2, M5, M8 and 
      - signals, except the 1.08 um along each bank's pin edge
      - bank, and top nets in the 1.152 um strip along the pin edge
    * - M7
-     - signals, north pins
+     - signals, pins of the north edge and of the notch's north edge
      - top signals (8,140.9 um of M7 wire in the whole top)
    * - M8, M9
      - supply grid
@@ -130,8 +130,8 @@ Each edge carries one group of ports, with pins on one layer. Pins are 0.5 um lo
      - 162
      - clocks, resets, register port, scan
    * - Notch, north edge
-     - y = 146, x from 328.7 to 543.3
-     - M5
+     - y = 146, x from 328.7 to 543.4
+     - M7
      - 165
      - message lanes of banks 3 to 7
    * - Notch, west edge
@@ -200,23 +200,23 @@ Each message lane is a group of 33 pins: ``msg_valid[b]`` first, then ``msg_data
    * - 1 to 33
      - 3
      - ``msg_valid[3]``, ``msg_data[96]`` to ``msg_data[127]``
-     - 328.668 to 370.524
+     - 328.656 to 370.576
    * - 34 to 66
      - 4
      - ``msg_valid[4]``, ``msg_data[128]`` to ``msg_data[159]``
-     - 371.868 to 413.724
+     - 371.856 to 413.776
    * - 67 to 99
      - 5
      - ``msg_valid[5]``, ``msg_data[160]`` to ``msg_data[191]``
-     - 415.068 to 456.924
+     - 415.056 to 456.976
    * - 100 to 132
      - 6
      - ``msg_valid[6]``, ``msg_data[192]`` to ``msg_data[223]``
-     - 458.268 to 500.124
+     - 458.256 to 500.176
    * - 133 to 165
      - 7
      - ``msg_valid[7]``, ``msg_data[224]`` to ``msg_data[255]``
-     - 501.468 to 543.324
+     - 501.456 to 543.376
 
 .. list-table:: Notch, west edge, north to south
    :header-rows: 1
@@ -274,9 +274,9 @@ North edge
 Power hookup
 ------------
 
-The block is fed from bumps on its M9 straps. VDD and VSS each have an M9 strap every 10.8 um, and the bump sites lie on a 43.2 um grid, one VDD column on every fourth VDD strap and the VSS sites halfway between the VDD rows, on the VSS strap 18.4 um east of each VDD column. A site is a 16 um pad centred on its strap. The sign-off's static drop check feeds each rail at the sites with an ideal supply, at points 2 um apart along the strap's centre line over the pad, and the figures below hold only for bumps on these sites.
+The block is fed from bumps on its M9 straps. VDD and VSS each have an M9 strap every 10.8 um, VDD 5.4 um east of VSS. The bump sites of each rail stand in columns 32.4 um apart, on every third strap of the rail, and each VSS column lies 16.2 um east of a VDD column. Along a column the sites are 43.2 um apart, with the VSS rows halfway between the VDD rows. Because each rail's straps and columns lie half a pitch from the other rail's, the pattern mirrored about any vertical line is a shift of itself, so a second core in MY lands on the same bump array (Second scheduler core). A site is a 16 um pad centred on its strap. The sign-off's static drop check feeds each rail at the sites with an ideal supply, at points 2 um apart along the strap's centre line over the pad, and the figures below hold only for bumps on these sites.
 
-.. list-table:: Bump sites (``signoff/cqm_top.bumps.toml``, release run's floorplan)
+.. list-table:: Bump sites (``signoff/cqm_top.bumps.toml``, from the floorplan of commit e8f97d2)
    :header-rows: 1
 
    * - Rail
@@ -285,19 +285,19 @@ The block is fed from bumps on its M9 straps. VDD and VSS each have an M9 strap 
      - Sites
      - Source points
    * - VDD
-     - 8.226 + 43.2k for k from 0 to 12, with columns 8 to 12 over the north arm only
+     - 10.408 + 32.4k for k from 0 to 16, with columns 10 to 16 over the north arm only
      - 21.6 + 43.2j for j from 0 to 7
-     - 89
-     - 650
+     - 115
+     - 838
    * - VSS
-     - 26.626 + 43.2k for k from 0 to 11, with columns 7 to 11 over the north arm only
+     - 26.608 + 32.4k for k from 0 to 15, with columns 10 to 15 over the north arm only
      - 43.2 + 43.2j for j from 0 to 6
-     - 69
-     - 552
+     - 94
+     - 752
 
-A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off the block and joins at 4 points, and the lowest VDD row over the north arm (y = 151.2) at 6, because the north arm's straps start at y = 147.0. ``make top-bumps`` writes the file from the floorplan database with a bump pitch of 43.2 um (``TOP_BUMP_PITCH_UM``) and must be run again whenever the outline or the M9 grid changes. A pad that lies over fewer than 4 points of its strap is no site.
+A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off the block and joins at 4 points, and the lowest VDD row over the north arm (y = 151.2) at 6, because the north arm's straps start at y = 147.0. ``make top-bumps`` writes the file from the floorplan database with a row pitch of 43.2 um (``TOP_BUMP_PITCH_UM``) and a column pitch of 32.4 um (``TOP_BUMP_COLUMN_PITCH_UM``), and must be run again whenever the outline or the M9 grid changes. A pad that lies over fewer than 4 points of its strap is no site. The generator stops with an error if a column misses every strap of its rail, and ``make top-bumps-bad`` shows it stopping at release 1.0's column pitch of 43.2 um, at which each VSS column falls on a VDD strap.
 
-.. list-table:: M8 and M9 grid (``flow/top/pdn.tcl``, release run's database)
+.. list-table:: M8 and M9 grid (``flow/top/pdn.tcl``, floorplan of commit e8f97d2)
    :header-rows: 1
 
    * - Layer
@@ -310,13 +310,13 @@ A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off 
      - VSS
      - 1.6
      - 10.8
-     - x = 5.026 + 10.8k, 51 straps
+     - x = 5.008 + 10.8k, 51 straps
      - full height west of x = 327, from y = 147.0 east of it
    * - M9, vertical
      - VDD
      - 1.6
      - 10.8
-     - x = 8.226 + 10.8k, 50 straps
+     - x = 10.408 + 10.8k, 50 straps
      - as VSS
    * - M8, horizontal, top grid
      - VSS
@@ -339,9 +339,9 @@ A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off 
 
 With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
-The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail.
+The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are of the current sites, from ``signoff run signoff/cqm_top.toml --only grid,power,ir,electrical,slack,routing`` on top run 9 (cqm_top route record), whose ECO stage had not run. That stage changes no wire and no supply shape when it swaps threshold voltages only, as in release 1.0. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
 
-.. list-table:: Static drop, release run (estimates, see below)
+.. list-table:: Static drop, bank of release 1.0 and top of run 9 (e8f97d2, routed database before its ECO stage; estimates, see below)
    :header-rows: 1
 
    * - Level
@@ -356,13 +356,13 @@ The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the t
      - 1%
    * - ``cqm_top`` sign-off
      - the M9 bump sites above
-     - 1.668% (11.7 mV at a leaf clock buffer in the spine, x = 191.6)
-     - 1.332% (9.32 mV at the clock root's first buffer, x = 267.8)
+     - 1.544% (10.8 mV at a leaf clock buffer in the spine, x = 254.6)
+     - 1.153% (8.07 mV at a leaf clock buffer in the spine, x = 235.5)
      - 2%
-   * - Both levels, ``make ir-sum``
+   * - Both levels, ``scripts/ir_sum.py``
      - 
-     - 2.013%
-     - 1.840%
+     - 1.888%
+     - 1.661%
      - 3%
 
 Both drops are estimates. The bank's analysis draws each SRAM at the power that the bank's limits give it for the drop (1.1 mW for a flow-table macro and 0.7 mW for a port-table macro, at one read per cycle) in place of a current from an SRAM model, and the top's analysis draws each bank's power at one node of the bank's supply pins (record "cqm_top against the bank's own views", Run 5). The sum adds the worst node of each level wherever it lies, so it bounds the drop at any flip-flop of a bank.
@@ -395,9 +395,9 @@ Insertion delay
 
 The port budgets count from the mean arrival of the port's clock at the block's port registers (Port budgets), so the chip's clock tree must clock the leaf partition and the transmit block at the mean arrival at those registers in the table below, and the register requester at that of ``reg_clk``, rather than at the pins.
 
-The figures were measured for this manual on the release run's final top database with its extracted parasitics and the bank's slow and fast Liberty views of the same run. OpenROAD 26Q2 read them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reported ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. Without the derate the late mean over the clk port registers at SS is 397.6 ps, against the 398.1 ps that the sign-off's clocks check takes as the mean arrival of its 418 port registers. That check reads a port skew of 29.3 ps against a limit of 47.05 ps (release run).
+``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are of top run 9 (commit e8f97d2, cqm_top route record), measured on its routed database before the ECO stage, whose swaps of threshold voltage touch no clock cell. Without the derate the late mean over its 411 clk port registers at SS is 439.6 ps. On release 1.0's database, measured by hand the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the clocks check has not run on run 9. Run 9's tree arrives about 30 ps later than release 1.0's at the top's registers (late mean of every clk register at SS 457.6 ps, against 424.4 ps), and the chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
 
-.. list-table:: Clock arrival at the top's registers, min to max (mean), measured on the release run's database
+.. list-table:: Clock arrival at the top's registers, min to max (mean), top run 9
    :header-rows: 1
 
    * - Sinks
@@ -408,50 +408,50 @@ The figures were measured for this manual on the release run's final top databas
      - FF late (ps)
    * - Credit lane input registers (``crd_valid``, ``crd_data``)
      - 136
-     - 375.4 to 397.0 (389.2)
-     - 426.2 to 453.3 (443.8)
-     - 238.4 to 259.5 (253.4)
-     - 270.1 to 295.8 (288.2)
+     - 407.4 to 420.7 (416.1)
+     - 461.9 to 478.1 (472.7)
+     - 257.4 to 269.2 (265.8)
+     - 290.6 to 304.9 (301.0)
    * - ``crd_ready`` registers and reset stages
      - 11
-     - 368.2 to 386.4 (379.7)
-     - 419.3 to 439.5 (432.0)
-     - 236.6 to 249.3 (243.5)
-     - 268.6 to 283.6 (276.2)
+     - 406.8 to 419.9 (413.6)
+     - 461.7 to 476.1 (469.1)
+     - 257.4 to 268.4 (262.6)
+     - 291.2 to 303.1 (296.9)
    * - Egress registers (``msg_valid``, ``msg_data``) and reset stages
      - 267
-     - 345.1 to 383.7 (354.3)
-     - 392.4 to 437.6 (403.5)
-     - 219.7 to 249.3 (227.1)
-     - 249.0 to 283.6 (257.9)
+     - 386.2 to 419.9 (401.8)
+     - 437.8 to 475.5 (455.7)
+     - 243.8 to 271.9 (254.4)
+     - 275.5 to 307.2 (287.6)
    * - Register port inputs (``reg_clk``)
      - 45
-     - 187.1 to 200.1 (191.7)
-     - 211.6 to 226.3 (216.9)
-     - 117.0 to 127.2 (120.3)
-     - 132.2 to 143.7 (136.0)
+     - 215.8 to 225.9 (222.1)
+     - 242.9 to 254.8 (250.3)
+     - 125.7 to 135.5 (131.7)
+     - 141.3 to 152.8 (148.3)
    * - Register port outputs (``reg_clk``)
      - 31
-     - 186.7 to 197.2 (191.4)
-     - 211.0 to 222.9 (216.5)
-     - 116.6 to 123.7 (119.9)
-     - 131.6 to 139.6 (135.4)
+     - 217.6 to 225.0 (220.2)
+     - 245.2 to 253.6 (248.4)
+     - 127.6 to 134.1 (130.5)
+     - 143.6 to 151.1 (147.0)
    * - Every clk register of the top
      - 7,467
-     - 345.1 to 402.1 (371.8)
-     - 392.4 to 460.1 (424.4)
-     - 219.7 to 259.5 (238.1)
-     - 249.0 to 295.8 (270.8)
+     - 373.9 to 422.4 (402.7)
+     - 426.4 to 479.6 (457.6)
+     - 234.7 to 273.4 (254.5)
+     - 265.8 to 309.0 (288.0)
    * - Every reg_clk register of the top
      - 80
-     - 186.7 to 200.1 (191.7)
-     - 211.0 to 226.3 (216.8)
-     - 116.6 to 127.2 (120.2)
-     - 131.6 to 143.7 (135.8)
+     - 215.8 to 225.9 (221.3)
+     - 242.9 to 254.8 (249.4)
+     - 125.7 to 135.5 (131.1)
+     - 141.3 to 152.8 (147.7)
 
 The bank's flip-flops are reached through the view's clock tree path, so their arrival is the pin's arrival plus that path, an estimate that rests on the bank's timing view.
 
-.. list-table:: Clock arrival at the bank pins (measured on the release run's database) and at the bank's flip-flops (estimate)
+.. list-table:: Clock arrival at the bank pins (top run 9) and at the bank's flip-flops (estimate)
    :header-rows: 1
 
    * - Pin
@@ -460,47 +460,47 @@ The bank's flip-flops are reached through the view's clock tree path, so their a
      - Flip-flops, SS late (ps)
      - Flip-flops, FF early (ps)
    * - ``u_bank0/clk``
-     - 259.4, 292.9
-     - 166.0, 187.3
-     - 435.3 to 479.5
-     - 262.2 to 296.9
+     - 276.9, 312.4
+     - 180.5, 203.4
+     - 454.9 to 499.0
+     - 276.7 to 311.5
    * - ``u_bank1/clk``
-     - 238.5, 269.2
-     - 149.3, 168.4
-     - 411.6 to 455.8
-     - 245.5 to 280.2
+     - 255.8, 288.5
+     - 160.0, 180.2
+     - 430.9 to 475.1
+     - 256.2 to 291.0
    * - ``u_bank2/clk``
-     - 231.2, 260.4
-     - 141.0, 158.4
-     - 402.8 to 447.0
-     - 237.2 to 271.9
+     - 246.9, 277.9
+     - 151.4, 170.0
+     - 420.3 to 464.5
+     - 247.6 to 282.4
    * - ``u_bank3/clk``
-     - 271.6, 306.6
-     - 176.1, 198.6
-     - 449.0 to 493.2
-     - 272.3 to 307.0
+     - 259.2, 292.6
+     - 164.7, 185.7
+     - 435.0 to 479.2
+     - 260.8 to 295.6
    * - ``u_bank4/clk``
-     - 239.5, 270.2
-     - 149.9, 169.1
-     - 412.6 to 456.8
-     - 246.1 to 280.8
+     - 257.8, 290.6
+     - 161.2, 181.4
+     - 433.1 to 477.2
+     - 257.4 to 292.1
    * - ``u_bank5/clk``
-     - 228.7, 257.4
-     - 138.4, 155.3
-     - 399.8 to 444.0
-     - 234.6 to 269.3
+     - 245.2, 275.8
+     - 149.5, 167.7
+     - 418.2 to 462.4
+     - 245.7 to 280.5
    * - ``u_bank6/clk``
-     - 234.2, 264.0
-     - 144.9, 163.0
-     - 406.4 to 450.6
-     - 241.1 to 275.8
+     - 248.4, 279.9
+     - 154.4, 173.5
+     - 422.3 to 466.4
+     - 250.5 to 285.3
    * - ``u_bank7/clk``
-     - 246.0, 277.6
-     - 155.2, 174.9
-     - 420.0 to 464.2
-     - 251.4 to 286.1
+     - 249.9, 281.7
+     - 158.1, 177.9
+     - 424.1 to 468.2
+     - 254.3 to 289.1
 
-Banks 0 and 3 arrive latest. Their chains, 236.7 and 236.1 um long, took no delay buffer.
+Banks 0 and 3 arrive latest, as in release 1.0, whose chains to them (236.7 and 236.1 um) took no delay buffer.
 
 Resets
 ~~~~~~
@@ -637,47 +637,39 @@ The following figures are therefore estimates:
 Second scheduler core
 ---------------------
 
-The second scheduler core is the same database placed again, in MY, so the block serves in R0 and MY. Its notch then lies at the southwest, and when the two cores stand side by side the two notches face each other across the space of the transmit block. MX and R180 would turn the notch to the north, away from the transmit block, and put the clock, reset, register and scan pins on the south edge. An abstract of the block for the chip must state ``SYMMETRY Y`` so that the chip's placer accepts MY. In the chip's coordinates the mirrored core's lower banks stand in MY and its upper banks in R180, while the block's database is unchanged.
+The second scheduler core is the same database placed again, in MY, so the block serves in R0 and MY. When the two cores stand side by side at the same height, the first in R0 to the west and the second in MY to the east, the two notches face each other across the space of the transmit block. MX and R180 would turn the notch to the north, away from the transmit block, and put the clock, reset, register and scan pins on the south edge. The block's abstract states ``SYMMETRY Y`` so that the chip's placer accepts MY. In the chip's coordinates the mirrored core's lower banks stand in MY and its upper banks in R180, while the block's database is unchanged.
 
-Timing, insertion delays and the port budgets carry over unchanged, since the cells and wires are the same. What changes is every x coordinate, which becomes 545 - x:
+Placement rule
+~~~~~~~~~~~~~~
 
-.. list-table:: The block in MY
+The chip's tracks are the kit's, from the chip's origin. Every pin on a vertical layer is on M7, on the block's M7 tracks (x = 0.016 + 0.064n), and every pin on a horizontal layer is on M4 (y = 0.012 + 0.048n). The bump array over both cores has, for each rail, columns 32.4 um apart with each VSS column 16.2 um east of a VDD column, and rows 43.2 um apart with the VSS rows halfway between the VDD rows (Power hookup). With the first core's lower-left corner at (x0, y0) and the second's at (x1, y0):
+
+.. list-table:: Placement of both cores
    :header-rows: 1
 
    * - Item
-     - R0
-     - MY
-   * - Notch
-     - x from 327 to 545, y from 0 to 146
-     - x from 0 to 218, y from 0 to 146
-   * - Credit lanes
-     - west edge, lane 0 at the north
-     - east edge (x = 545), lane 0 at the north, same y
-   * - North edge
-     - register port west of ``clk``, scan east of it, each channel west to east as listed
-     - scan west of ``clk`` (x from 103.256 to 220.760), register port east of it (x from 323.672 to 442.200), every channel in reverse order
-   * - ``clk``, ``reg_clk``
-     - x = 272.528, x = 102.992
-     - x = 272.472, x = 442.008
-   * - Message lanes of banks 3 to 7
-     - notch north edge, bank 3 at the west end, ``msg_valid`` first from the west
-     - notch north edge, bank 3 at the east end (x from 216.332 down to 174.476), ``msg_valid`` first from the east
-   * - Message lanes of banks 0 to 2
-     - notch west edge (x = 327)
-     - notch east edge (x = 218), same y, bank 0 at the north
-   * - M9 straps
-     - VSS at x = 5.026 + 10.8k, VDD 3.2 um east of each
-     - VSS at x = 10.774 + 10.8k, VDD 3.2 um west of each
-   * - VDD bump columns
-     - x = 8.226 + 43.2k
-     - x = 18.374 + 43.2k
-   * - VSS bump columns
-     - x = 26.626 + 43.2k, 18.4 um east of a VDD column
-     - x = 43.174 + 43.2k, 24.8 um east of a VDD column
+     - Condition
+   * - First core, R0
+     - x0 a multiple of 0.064 um, y0 a multiple of 0.048 um
+   * - Second core, MY
+     - x1 = x0 + 545.016 + 129.6j for a whole j of 0 or more, same y0
+   * - VDD bump columns and rows
+     - x = x0 + 10.408 + 32.4k, y = y0 + 21.6 + 43.2m
+   * - VSS bump columns and rows
+     - x = x0 + 26.608 + 32.4k, y = y0 + 43.2m
+   * - Transmit block's space
+     - x from x0 + 327 to x1 + 218, y from y0 to y0 + 146
 
-Because VSS lies on the other side of each VDD strap, the mirrored core's VSS columns stand 24.8 um east of its VDD columns rather than 18.4, and no shift of the block lines both rails up with the sites of the first core. The chip's bump map over the second core must therefore be the mirror of the first core's. The static drop figures hold for the mirrored core only on those mirrored sites, and no drop analysis of the block in MY has been run. Bump rows keep their y, so both cores stand at the same height against the chip's bump rows.
+The second core needs x1 + 545 to be 0.016 um past a multiple of the M7 pitch so that its mirrored M7 pins stay on tracks, and x1 to put the block's own VDD columns (x = 10.408 + 32.4k in the block's frame) under the chip's. The first condition is one modulo 0.064 um and the second one modulo 32.4 um, and together they fix x1 - x0 modulo 129.6 um. The strap offset of the grid puts the smallest solution at 545.016 um, so the two cores stand 0.016 um apart, which the block's east edge allows because it carries no pin (Keep-out around the block). The mirrored core's bump sites, read back into the block's frame, are then the same 115 VDD and 94 VSS sites that the first core has and that the static drop of both levels was judged on, so the drop figures under Power hookup hold for both cores.
 
-The mirrored pins cannot all lie on routing tracks. The block's vertical pins stand on its M5 tracks (x = 0.012 + 0.048n) and M7 tracks (x = 0.016 + 0.064n), and 545 um is 0.008 um past a whole number of M5 pitches and 0.040 um past a whole number of M7 pitches. With the chip's tracks at the same offsets, a block in R0 whose lower-left x is a multiple of 0.192 um has both sets on the chip's tracks. In MY the M5 pins of the notch's north edge need a lower-left x of 0.016 um modulo 0.048 and the M7 pins of the north edge one of 0.056 um modulo 0.064, which no x meets, so one of the two sets lies 0.008 um off the chip's tracks. Before the second core is placed, either the chip's router is shown to reach that set off its tracks, or the block's vertical pins are placed on a grid that holds in both orientations. The horizontal pins (M4, on the west edge and the notch's west edge) keep their y and stay on tracks.
+``make chip-trial`` (``flow/chip/chip_trial.tcl``) builds this floorplan from the hand-off alone, with the kit's tracks, both abstracts, the transmit block's space as a blockage and one bump array, derives x0, y0 and x1 from the pins, the tracks and the bump sites, and checks each condition. Its results, with the picture of the floorplan, are in the chip trial record (runs/chip_trial.rst).
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the notch's north-edge pins were on M5 and the north edge's on M7. In MY the two layers' tracks asked for lower-left x values that differ by 0.008 um modulo 0.016 um, so one set always lay off the chip's tracks. The M9 straps put VDD 3.2 um east of VSS and the bump columns put VSS 18.4 um east of VDD, so the mirrored core's supply met no shift of the first core's bump array. Both were changed in commit e8f97d2. The notch's north-edge pins moved to M7 in the same order and at the same nominal positions (about 0.01 um apart from release 1.0's), and the M9 straps and the bump columns moved as given under Power hookup.
+
+Still open for the second core: no chip route was run to the pins of either core, and the timing of the chip's clock tree to the two cores is the chip's (Insertion delay gives the arrivals that each core expects).
 
 ECO after routing
 -----------------
@@ -700,7 +692,7 @@ Routed afresh, the nets meet the conditions of the flow's own route. On the rout
 Pin-order file
 --------------
 
-The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from a database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. ``make handoff`` writes the leaf partition's file (west edge) and the transmit block's (both notch edges) from the final database. The tables above follow that file as read from the release run's final database.
+The pins are placed by ``flow/top/pins.tcl`` at floorplanning. The order is read back from a database by ``scripts/pin_order.tcl``, which ``make top-pin-order`` runs on ``build/cqm_top/placed.odb``. It writes ``build/cqm_top/pin_order.csv``, one line per pin, and stops with an error if a pin lies on no edge of the L. ``make handoff`` writes the leaf partition's file (west edge) and the transmit block's (both notch edges) from the final database. The tables above follow that file as read from the release run's final database, except the notch's north edge, which follows the floorplan of commit e8f97d2.
 
 .. list-table:: Columns of the pin-order file
    :header-rows: 1

@@ -77,3 +77,9 @@ Open points
 - Every SDC sources the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which the hand-off does not include.
 - The SRAM cells (``fakeram_256x64``, ``fakeram7_256x34``) are empty in both GDS files, since the kit has no layout for them.
 - In the top's GDS every standard cell and via cell that the top and the bank both use holds each of its shapes twice, once from the top's stream and once from the merged bank. The shapes are identical, and the sign-off's drc and lvs passed on this file.
+
+Release 1.1 views
+-----------------
+
+From commit 499fadc ``make handoff`` also writes the top's abstract (``top_views/cqm_top.lef``), its Liberty model at SS, TT and FF, the bump sites that the top's drop analysis read (``power/cqm_top.bumps.toml``), and SDC files in which each ``at_mean_arrival`` is resolved to its reference pin on the routed database, so that they source nothing outside the hand-off. ``make handoff-read-check`` reads each level's netlist, views, SPEF and SDC in an OpenROAD session with only the kit and the hand-off and fails on any warning. These rules ran on a trial hand-off from top run 9's routed database (chip trial record), where the abstract and the three models were written and passed their checks and the top's func SDC was written; the read check did not run there, and ``make handoff`` and ``handoff-bad`` have not run on a build that passed its sign-off.
+

@@ -358,5 +358,38 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 0
      - 5,441
      - release.rst
+   * - cqm_bank
+     - build of e8f97d2: ``make signoff`` from a clean clone, ``--record`` SIGNOFF PASS (27), ``--release`` SIGNOFF PASS (28), figures equal to release 1.0
+     - e8f97d2
+     - GDS, sign-off, release bars
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - cqm_top_route.rst
+   * - cqm_top
+     - run 9, the same ``make signoff``: notch pins on M7, M9 and bumps for MY; stopped in the ECO stage (EST-0104), 3 slew misses up to 390.6 ps on egress nets on M3
+     - e8f97d2
+     - detailed route, final report
+     - +15.9
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 
+     - cqm_top_route.rst
+   * - cqm_top
+     - run 9 placement, global route with M3 kept to a fifth in the egress channel (trial folder, 6 threads)
+     - ff70e2f
+     - global route
+     - +20.0
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

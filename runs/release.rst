@@ -122,3 +122,18 @@ Earlier run: ``make signoff`` of c78334f
 ----------------------------------------
 
 On 23 and 24 December 2026 (23:39 to 03:38 UTC, 3 hours 59 minutes), with bench and mutant runs of the next commits beside it, ``make signoff`` of c78334f printed 13 PASS lines and ``signoff: 13 passed, 0 failed``: ``bank_build`` 2937 s, ``bank_views`` 84 s, ``bank_signoff`` 716 s (``SIGNOFF PASS cqm_bank: 27 passed``), ``top_build`` 6372 s, ``top_signoff`` 2463 s (``SIGNOFF PASS cqm_top: 29 passed``), and the eight own checks as above. That version of the script had no ``--record``, release bars or hand-off step, and the records of that run were taken from its logs. Its figures are the ones that this run repeats.
+
+Release 1.1, first build
+------------------------
+
+Release 1.1 (the block placed a second time, in MY) is not released. ``make signoff`` of commit e8f97d2 from a fresh clone with an empty ``build/`` (started 00:18 UTC on 25 December 2026) printed::
+
+    PASS bank_build (2897 s)
+    PASS bank_views (101 s)
+    PASS bank_signoff (2868 s)
+    PASS bank_release (3063 s)
+    FAIL top_build (8954 s, build/release/top_build.log)
+    signoff: 4 passed, 1 failed
+
+The bank's runs printed ``SIGNOFF PASS cqm_bank: 27 passed`` under ``--record``, which left runs/signoff.csv unchanged, and ``SIGNOFF PASS cqm_bank: 28 passed`` under ``--release``, with every figure equal to release 1.0's. The top routed with no violation and stopped in its ECO stage on three pins over the slew limit; the cause, the sign-off of its routed database and the fix that followed are in the cqm_top route record (Run 9), and the chip trial on views written from that database in the chip trial record. The hand-off, the own checks and the top's sign-off steps did not run.
+

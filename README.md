@@ -17,6 +17,16 @@ Release 1.0 is commit 97350c0. Both levels are signed off under the release bars
 
 signoff/pending is empty. What remains open is listed below.
 
+### Release 1.1, in progress
+
+Release 1.1 places the block a second time, in MY, for the second scheduler core, from the hand-off alone. It is not released. Its changes are in the tree:
+
+- The notch's north-edge pins are on M7 like the north edge's, so every vertical pin lies on the kit's M7 tracks. The M9 straps put VDD half a pitch from VSS, and the bump columns of each rail stand every 32.4 um with VSS columns halfway between VDD columns (115 VDD and 94 VSS sites). The mirrored pattern is then a shift of itself (e8f97d2).
+- `make handoff` adds the top's abstract (L outline, notch free, `SYMMETRY Y`), its Liberty model at SS, TT and FF, the bump sites, and SDC files that source nothing outside the hand-off, each read back by an OpenROAD session with only the kit and the hand-off (499fadc).
+- `make chip-trial` places both cores on the kit's tracks with one bump array and checks pins, bump sites and overlap, and `make insertion-delay` measures the clock arrivals that the chip must meet (499fadc, 6f50b3d). Both join `make signoff`.
+
+`make signoff` of e8f97d2 from a clean clone signed the bank off again under `--record` (`SIGNOFF PASS cqm_bank: 27 passed`) and `--release` (`SIGNOFF PASS cqm_bank: 28 passed`), with every figure equal to release 1.0. The top routed with no violation but stopped in the ECO stage, where `repair_design` ended with EST-0104 on three pins over the slew limit (390.6 ps against 320) at the end of message lanes that the global router had run 150 um down the egress channel on M3 (runs/cqm_top_route.rst, Run 9). On that routed database before the ECO stage, sign-off's grid, power, routing, slack and ir checks passed (setup +15.9 ps, hold +0.9 ps, drop 1.544% VDD and 1.153% VSS, both levels 1.888% and 1.661%), and the chip trial passed on views written from it (runs/chip_trial.rst). ff70e2f keeps M3 to a fifth of its capacity in the egress channel, which moves those nets to M5 at global route. It has not been routed in detail. Release 1.1 needs `make signoff` of the commit that carries it to pass every step.
+
 The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the bank's outline, which the bank's limits now carry as a goal. A later RTL change needs a reason from a report, a review or a failing test (Kokand-CQM specification).
 
 ## Targets and results
@@ -49,8 +59,9 @@ These are listed with their reasons in doc/verification.rst, doc/integration.rst
 - The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases, but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
 - The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
-- The second scheduler core stands in MY, where the notch pins on M5 and the north pins on M7 cannot both lie on the routing tracks: one set lands 0.008 um off them. No drop analysis of the mirrored block exists (doc/integration.rst).
-- The hand-off's SDC files source the sign-off command's `sdc.tcl` for `at_mean_arrival`, and each SPEF is tied to its judged database only through the flow's result folders (runs/handoff.rst).
+- Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above).
+- The ECO stage's slew repair stops with EST-0104 in `repair_design` on the extracted parasitics, so a slew miss after routing cannot be repaired by the stage.
+- Release 1.1's hand-off views, read check and chip trial have run only on a trial hand-off from a routed database that missed the slew limit, not through `make handoff` on a signed-off build. Each SPEF is still tied to its judged database only through the flow's result folders (runs/handoff.rst).
 - The top's own cells exceed the earlier plan of 16,000, which the specification now corrects; the area recovery that its Sizes section names has not been tried.
 
 ## Tools
@@ -67,8 +78,11 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, `signoff run --record` on each, then `signoff run --release` on each beside the project's own checks, then `make handoff` (hours; outside CI) |
-| `make handoff`, `handoff-bad` | every hand-off view of both levels into build/handoff with a manifest, from the databases that the recorded sign-off runs judged; the spoilt inputs must fail (runs/handoff.rst) |
+| `make signoff` | both levels from the sources to GDS, `signoff run --record` and then `--release` on each (the bank's beside the top's build), the project's own checks beside the top's sign-off, then `make handoff` and `make chip-trial` (hours; outside CI) |
+| `make handoff`, `handoff-bad` | every hand-off view of both levels into build/handoff with a manifest, from the databases that the recorded sign-off runs judged, the top's abstract, Liberty and self-contained SDC among them, each read back without warning; the spoilt inputs must fail (runs/handoff.rst) |
+| `make chip-trial`, `chip-trial-bad`, `chip-trial-picture` | both cores, R0 and MY, on a chip floorplan from build/handoff: pins on tracks, bumps on the drop analysis's sites, no overlap, port arcs beside their budgets; the spoilt placements must fail (runs/chip_trial.rst). It needs a routed build's hand-off, so it stays out of CI |
+| `make insertion-delay`, `insertion-delay-bad` | clock arrivals at the top's port registers, registers and bank pins on the final database (doc/integration.rst, Insertion delay) |
+| `make top-bumps`, `top-bumps-bad` | the bump sites of signoff/cqm_top.bumps.toml from the top's floorplan, and the generator failing at release 1.0's column pitch |
 | `make bench` | the top-level bench through `signoff` |
 | `make bank-synth`, `bank-floorplan`, `bank-place` | the bank's flow stages, in build/cqm_bank |
 | `make bank-cts` to `bank-final`, `bank-views` | the bank's back end, its abstract (M6 open in the 1.152 um along the pin edge, after a check of the routed bank), GDS and one Liberty view a corner |
