@@ -60,7 +60,7 @@ These are listed with their reasons in doc/verification.rst, doc/integration.rst
 - The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
 - Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above).
-- The ECO stage's slew repair stops with EST-0104 in `repair_design` on the extracted parasitics, so a slew miss after routing cannot be repaired by the stage.
+- The ECO stage's repairs after its threshold-voltage swaps stop with EST-0104: after one `replace_cell` on the extracted parasitics, `repair_design` reports an inconsistent parasitics state, while without the swap it runs and repairs run 9's three slew misses with three buffers (runs/cqm_top_route.rst, Run 9). So a slew miss after routing cannot yet be repaired by the stage.
 - Release 1.1's hand-off views, read check and chip trial have run only on a trial hand-off from a routed database that missed the slew limit, not through `make handoff` on a signed-off build. Each SPEF is still tied to its judged database only through the flow's result folders (runs/handoff.rst).
 - The top's own cells exceed the earlier plan of 16,000, which the specification now corrects; the area recovery that its Sizes section names has not been tried.
 
