@@ -676,9 +676,10 @@ ECO after routing
 
 ``make top-eco`` (``flow/top/eco.tcl``) makes the top's last repairs on the finished database. It reads the filled database of the route with both corners and the extracted parasitics of the final report, and then:
 
-- with ``ECO_VT_SWAP`` set, first repairs hold by threshold-voltage swaps (``flow/top/eco_vt_swap.tcl``): each cell on the worst hold path of an endpoint under ``ECO_HOLD_MARGIN``, the launching flip-flop included and the capturing one not, is tried one step slower (SLVT to LVT, LVT to RVT) where the slower cell has the same outline and pin shapes, and the swap is kept where the endpoint's hold grows and setup on the cell's output stays at or above the flow's setup margin of 20 ps. No cell moves and no wire changes;
-- writes the database as it stands, with no route, when no hold slack is negative and every pin's slew and capacitance lie within the repair's margin; otherwise goes on with the steps below;
-- repairs slew and capacitance violations (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change;
+- repairs slew and capacitance violations first (``repair_design`` with a margin of ``ECO_SLEW_MARGIN``, 5%), so that only outright violations cost a change, and only where a pin lies outside that margin. The repair runs ahead of the swaps because after a ``replace_cell`` on the extracted parasitics ``repair_design`` stops with ``EST-0104`` (cqm_top route record, Run 9);
+- with ``ECO_VT_SWAP`` set, repairs hold by threshold-voltage swaps (``flow/top/eco_vt_swap.tcl``): each cell on the worst hold path of an endpoint under ``ECO_HOLD_MARGIN``, the launching flip-flop included and the capturing one not, is tried one step slower (SLVT to LVT, LVT to RVT) where the slower cell has the same outline and pin shapes, and the swap is kept where the endpoint's hold grows and setup on the cell's output stays at or above the flow's setup margin of 20 ps. No cell moves and no wire changes;
+- writes the database as it stands, with no route, when the slew repair added or resized no cell and no hold slack is negative; otherwise goes on with the steps below;
+- where swaps were tried and an endpoint still lies under ``ECO_HOLD_MARGIN``, ends without a database, and ``make top-eco`` runs the stage again with ``ECO_VT_SWAP`` empty, which repairs by buffering alone: after a ``replace_cell``, ``repair_timing`` stops with ``EST-0104`` as ``repair_design`` does (cqm_top ECO stage record);
 - repairs hold where an endpoint lies under ``ECO_HOLD_MARGIN`` (5 ps), with setup allowed to fall to the flow's setup margin of 20 ps and no further, and gives an endpoint that the repair leaves a hold buffer of its own;
 - places the new and resized cells with every other cell held, routes the nets whose terminals changed or moved again globally, and then destroys every signal wire and routes the whole top afresh in detail from its guides, with the non-default rules of the clock roots and the north pin nets; the ``clk`` pin's net gets its single M7 column again (``flow/top/clock_pin_guide.tcl``);
 - fills the rows again. Its result is the fill database of the flow variant ``eco``, from which the stock final report extracts the parasitics again and the GDS is merged.
@@ -687,7 +688,7 @@ An empty ``ECO_SLEW_MARGIN`` or ``ECO_HOLD_MARGIN`` leaves that repair out. Only
 
 The whole top is routed again because the incremental router could not finish a repair on the routed top. Given the old wires, it took up nets that it read back with corner and end-of-line spacing violations, which the route itself had not reported, and stopped (``DRT-1231``) on untouched flip-flops whose old wire met an M2 pin across the edge of a routing window, away from the pin's access point. Retried with the nets of each failing pin routed afresh, it stopped on a new pin in each attempt (cqm_top ECO stage record). Earlier versions of the stage kept the wires of the nets with a non-default rule and took the rule off, and routed only the changed nets and those with violations. On top run 6 that routed the 11 nets of the route's 14 shorts again and ended with the same 14 shorts, and on top run 8 it stopped with ``DRT-1231``, after which the swaps were added ahead of it.
 
-Routed afresh, the nets meet the conditions of the flow's own route. On the routed database of top run 8 with the swaps turned off (``ECO_VT_SWAP`` empty), the hold repair added 14 buffers, and the router's passes counted 17,396, 2,858, 2,318, 189, 36 and 0 violations (the flow's own route: 17,366, 2,929, 2,285, 179, 16 and 0). That took 2 hours 34 minutes at 12 threads beside other runs, where the flow's route takes 75 minutes at 14. The final report gave setup +61.9 ps at SS and hold +3.2 ps at FF, against +58.4 and +4.5 ps after the swaps. The sign-off's routing, lvs, slack and electrical checks passed on the result, with the same setup and hold. Because the branch costs a full detailed route, the swaps stay first, and the release build takes the branch only where they leave hold or slew unrepaired.
+Routed afresh, the nets meet the conditions of the flow's own route. On the routed database of top run 8 with the swaps turned off (``ECO_VT_SWAP`` empty), the hold repair added 14 buffers, and the router's passes counted 17,396, 2,858, 2,318, 189, 36 and 0 violations (the flow's own route: 17,366, 2,929, 2,285, 179, 16 and 0). That took 2 hours 34 minutes at 12 threads beside other runs, where the flow's route takes 75 minutes at 14. The final report gave setup +61.9 ps at SS and hold +3.2 ps at FF, against +58.4 and +4.5 ps after the swaps. The sign-off's routing, lvs, slack and electrical checks passed on the result, with the same setup and hold. Because the branch costs a full detailed route, hold is repaired by swaps ahead of any hold buffer, and a build takes the branch only where a pin lies outside the slew or capacitance margin or the swaps leave hold unrepaired.
 
 Pin-order file
 --------------

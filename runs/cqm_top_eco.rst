@@ -103,6 +103,33 @@ The figures of the last two rows are the flow's final report; those of the swaps
 
 The sign-off's slack equals the flow's final report: setup +61.9 ps at SS and hold +3.2 ps at FF, in every mode and corner. Only these four checks were run on the trial database; the function checks, drc and the rest were not.
 
+Repairs after the swaps (EST-0104)
+----------------------------------
+
+In the build of e8f97d2 (top run 9, cqm_top route record) the stage swapped 9 cells and then stopped in ``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``. Scratch sessions on run 9's filled database, loaded as the stage loads it (the estimate from the global routes, then the SPEF at each corner), at 2 threads, gave:
+
+.. list-table:: Scratch sessions on run 9's filled database
+   :header-rows: 1
+
+   * - Sequence
+     - Result
+   * - ``repair_design`` alone
+     - ran: 3 slew violations, 3 buffers
+   * - one ``replace_cell``, then ``repair_design``
+     - ``EST-0104``, also with the estimate and the SPEF read again after the swap
+   * - one ``replace_cell``, then ``repair_timing -hold``
+     - ``EST-0104``
+   * - one ``swapMaster`` by odb, then ``repair_timing -hold``
+     - ``EST-0104``
+   * - ``repair_design``, then the stage's swaps (``ECO_HOLD_MARGIN`` 5, 8 and 10)
+     - ran: 3 buffers, then 9, 30 and 203 swaps, fast hold +5.01, +8.0 and +10.00 ps, setup at SS +15.86 to +15.88 ps, no pin over the slew or capacitance limit
+   * - ``repair_design``, then the stage's swaps at ``ECO_HOLD_MARGIN`` 15
+     - 3 buffers, 2,391 swaps, 20 endpoints left under 15 ps (none under 0): the session wrote ``6_1_eco_buffering`` and ended without a database, as the stage now does
+   * - ``repair_design``, then ``repair_timing -hold``, no swap (``ECO_VT_SWAP`` empty)
+     - ran: 3 buffers, 6 hold buffers for 6 endpoints under 5 ps, fast hold +5.01 ps
+
+Any change of master on the extracted parasitics, by the timer's ``replace_cell`` or by the database's ``swapMaster``, leaves the repairs unable to run in that session. The stage (``flow/top/eco.tcl``) now repairs slew and capacitance first, where a pin lies outside the 5% margin, and swaps after that. Where swaps were tried and an endpoint is still under the hold margin, the session ends without a database and writes ``6_1_eco_buffering``, and ``make top-eco`` runs the stage a second time with ``ECO_VT_SWAP`` empty, which repairs slew and hold by buffering alone, as in the trial above on top run 8. The sessions ran copies of the stage's script cut off before its placement and route, so the new order was not routed, and the recipe's second run was not started by ``make top-eco``; the route of the buffering branch is the one recorded above.
+
 Open
 ----
 

@@ -1,6 +1,6 @@
-# The top's last repairs on the finished database: hold by threshold-voltage swaps, then
-# slew, capacitance and hold by buffering where the swaps leave any, after which the top is
-# routed again. Run by make top-eco.
+# The top's last repairs on the finished database: slew and capacitance by buffering where a
+# pin is over its limit, then hold by threshold-voltage swaps, then hold by buffering where the
+# swaps leave any. After a buffer is added the top is routed again. Run by make top-eco.
 set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
@@ -66,36 +66,59 @@ foreach net [$block getNets] {
   dict set terminals [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
-# Hold first by threshold-voltage swaps, which keep every cell in place and every wire
-# valid (flow/top/eco_vt_swap.tcl). Swapped cells do not count as changed below.
+# Slew and capacitance on the extracted parasitics first, and only outright violations (a
+# margin of ECO_SLEW_MARGIN percent), since every change costs a detailed route around it.
+# The repair runs ahead of the swaps: after a replace_cell, repair_design stops with
+# EST-0104 (inconsistent parasitics state), which reading the parasitics again does not
+# clear (cqm_top route record, Run 9). No fanout limit is set, and the fanout count is not
+# read (it crashes the timer without one). An empty ECO_SLEW_MARGIN leaves it out.
+proc within_margin {slack limit margin} {
+  return [expr {$limit <= 0 || $slack >= $limit * $margin / 100.0}]
+}
+set fillers_removed 0
+set repaired {}
+if {![env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  report_step "slew and capacitance left as routed"
+} elseif {[within_margin [sta::max_slew_check_slack] [sta::max_slew_check_limit] $::env(ECO_SLEW_MARGIN)]
+    && [within_margin [sta::max_capacitance_check_slack] [sta::max_capacitance_check_limit] $::env(ECO_SLEW_MARGIN)]} {
+  report_step "every pin's slew and capacitance within the repair's margin, nothing repaired"
+} else {
+  log_cmd remove_fillers
+  set fillers_removed 1
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  # cells that the repair added or resized
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set repaired $name [expr {[dict exists $masters $name] ? "resized" : "added"}]
+    }
+  }
+  utl::report "eco: [dict size $repaired] cells added or resized by the slew and capacitance repair"
+  report_step "slew and capacitance repaired"
+}
+
+# Hold by threshold-voltage swaps, which keep every cell in place and every wire valid
+# (flow/top/eco_vt_swap.tcl). Swapped cells do not count as changed below.
 if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] && [env_var_exists_and_non_empty ECO_VT_SWAP]} {
   source $eco_dir/eco_vt_swap.tcl
   set swaps [vt_swap_hold $::env(ECO_HOLD_MARGIN) $::env(SETUP_SLACK_MARGIN)]
   utl::report "eco: $swaps cells swapped to a slower threshold voltage"
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
   report_step "threshold-voltage swaps made"
   report_eco_timing "after the swaps"
 }
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-# The database is written as it stands, fillers and wires untouched, when no hold slack is
-# negative and every pin's slew and capacitance is under the repair's margin. The hold
-# margin covers the estimated parasitics of nets that a repair makes; a swap makes none,
-# and every net keeps its extracted parasitics, so the test here is against zero. No
-# fanout limit is set, and the fanout count is not read (it crashes the timer without one).
-proc within_margin {slack limit margin} {
-  return [expr {$limit <= 0 || $slack >= $limit * $margin / 100.0}]
-}
-set clean 1
-if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
-  set clean [expr {[within_margin [sta::max_slew_check_slack] [sta::max_slew_check_limit] $::env(ECO_SLEW_MARGIN)]
-    && [within_margin [sta::max_capacitance_check_slack] [sta::max_capacitance_check_limit] $::env(ECO_SLEW_MARGIN)]}]
-}
+# The database is written as it stands, wires untouched, when no cell was added or resized
+# and no hold slack is negative. The hold margin covers the estimated parasitics of nets
+# that a repair makes; a swap makes none, and every net keeps its extracted parasitics, so
+# the test here is against zero.
+utl::report "eco: [llength [hold_endpoints 0]] hold endpoints under 0 ps, [llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]] under the margin"
+set clean [expr {![dict size $repaired]}]
 if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] && [llength [hold_endpoints 0]]} {
   set clean 0
 }
-utl::report "eco: [llength [hold_endpoints 0]] hold endpoints under 0 ps, [llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]] under the margin"
 if {$clean} {
   utl::report "eco: no repair left that needs a cell added or moved; no route"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -104,16 +127,21 @@ if {$clean} {
   exit
 }
 
-log_cmd remove_fillers
-
-# slew, capacitance and fanout on the extracted parasitics; only outright violations are
-# repaired, since every change costs a detailed route around it. An empty ECO_SLEW_MARGIN
-# or ECO_HOLD_MARGIN leaves that repair out.
-if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
-  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-  report_step "slew and capacitance repaired"
-} else {
-  report_step "slew and capacitance left as routed"
+# After a replace_cell on the extracted parasitics, repair_timing stops with EST-0104 as
+# repair_design does (cqm_top ECO stage record). Where hold is left under the margin after
+# swaps were tried, the session ends without a database, and make top-eco runs the stage
+# again with ECO_VT_SWAP empty, which repairs slew and hold by buffering alone.
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] && [llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]
+    && [info exists ::vt_swap_tried] && $::vt_swap_tried} {
+  set file [open $::env(RESULTS_DIR)/6_1_eco_buffering w]
+  puts $file "[llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]] hold endpoints under $::env(ECO_HOLD_MARGIN) ps after $::vt_swap_tried trial swaps"
+  close $file
+  utl::report "eco: hold left under the margin after the swaps; the stage runs again with buffering alone"
+  report_step done
+  exit
+}
+if {!$fillers_removed} {
+  log_cmd remove_fillers
 }
 
 # hold repair, where an endpoint lies under the margin
@@ -142,7 +170,9 @@ set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
+  if {[dict exists $repaired $name]} {
+    incr [dict get $repaired $name]
+  } elseif {![dict exists $masters $name]} {
     incr added
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized

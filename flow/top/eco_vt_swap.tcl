@@ -12,6 +12,9 @@
 
 set ::vt_slower {_SL _L _L _R}
 
+# cells given another master by replace_cell, kept or not (eco.tcl reads it)
+set ::vt_swap_tried 0
+
 proc vt_slower_master {master_name} {
   foreach {from to} $::vt_slower {
     if {[regexp "^(.*_ASAP7_75t)${from}\$" $master_name -> base]} {
@@ -110,6 +113,7 @@ proc vt_swap_hold {hold_margin setup_margin} {
         lassign $candidate sta_inst setup from to name
         if {$setup < $setup_margin} break
         replace_cell $sta_inst $to
+        incr ::vt_swap_tried
         set after [pin_slack $pin slack_min]
         set setup_after [output_setup $sta_inst]
         if {$after > $before && $setup_after >= $setup_margin} {

@@ -61,8 +61,14 @@ top-final:
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cqm_top/eco
 
 top-eco: $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.spef
+	rm -f $(TOP_ECO_RESULTS)/6_1_eco_buffering $(TOP_ECO_RESULTS)/6_1_fill.odb
 	ECO_SOURCE_DIR=$(TOP_RESULTS) $(TOP_ORFS) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	if test -f $(TOP_ECO_RESULTS)/6_1_eco_buffering; then \
+	  ECO_SOURCE_DIR=$(TOP_RESULTS) $(TOP_ORFS) FLOW_VARIANT=eco ECO_VT_SWAP= run \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_buffering; \
+	fi
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	mkdir -p $(TOP_OUT)

@@ -60,7 +60,7 @@ These are listed with their reasons in doc/verification.rst, doc/integration.rst
 - The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
 - Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above).
-- The ECO stage's repairs after its threshold-voltage swaps stop with EST-0104: after one `replace_cell` on the extracted parasitics, `repair_design` reports an inconsistent parasitics state, while without the swap it runs and repairs run 9's three slew misses with three buffers (runs/cqm_top_route.rst, Run 9). So a slew miss after routing cannot yet be repaired by the stage.
+- After any change of master on the extracted parasitics, the ECO stage's `repair_design` and `repair_timing` stop with EST-0104 (runs/cqm_top_route.rst, Run 9). The stage now repairs slew before its threshold-voltage swaps and, where the swaps leave hold under the margin, runs again with buffering alone. That order ran in sessions cut off before the route, on run 9's database, and has not been routed (runs/cqm_top_eco.rst, Repairs after the swaps).
 - Release 1.1's hand-off views, read check and chip trial have run only on a trial hand-off from a routed database that missed the slew limit, not through `make handoff` on a signed-off build. Each SPEF is still tied to its judged database only through the flow's result folders (runs/handoff.rst).
 - The top's own cells exceed the earlier plan of 16,000, which the specification now corrects; the area recovery that its Sizes section names has not been tried.
 
@@ -87,7 +87,7 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 | `make bank-synth`, `bank-floorplan`, `bank-place` | the bank's flow stages, in build/cqm_bank |
 | `make bank-cts` to `bank-final`, `bank-views` | the bank's back end, its abstract (M6 open in the 1.152 um along the pin edge, after a check of the routed bank), GDS and one Liberty view a corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top's flow stages, in build/flow_top and build/cqm_top, at `TOP_NUM_CORES` threads (14, as top run 8) |
-| `make top-eco` | the top's last repairs on the finished database (flow variant `eco`): hold by threshold-voltage swaps, written without a route when nothing else is left; else slew and hold repair by buffering, after which the whole top is routed again from its guides (doc/integration.rst) |
+| `make top-eco` | the top's last repairs on the finished database (flow variant `eco`): slew and capacitance by buffering where a pin is outside the margin, then hold by threshold-voltage swaps, written without a route when no cell was added and no hold is negative; else hold by buffering (in a second run without swaps where the swaps leave hold under the margin), after which the whole top is routed again from its guides (doc/integration.rst) |
 | `make bank-early`, `top-early` | `signoff run --early` on the placed database or netlist |
 | `make bank-check-floorplan`, `bank-check-routed`, `top-check-floorplan`, `bank-check-placed` | the project's floorplan and placement rules, utilization of the routed bank among them, and their failing cases (`-bad`) |
 | `make bank-pin-strip-bad`, `top-leaf-split-test` | the abstract's strip check on a strip that the bank's own M6 enters (must fail), and the clock tree's leaf split run again on the built tree at 30 um |
