@@ -337,7 +337,7 @@ A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off 
      - VSS 3.675 um above the lower edge of an R0 bank, 1.185 um above that of an MX bank
      - over each bank, between its M6 supply pairs
 
-With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
+With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Where an M9 strap reaches over a bank's side by less than a cut, as at bank 7's west side (0.024 um), pdngen still puts a column of V8 cuts in the sliver, which would stick out of the strap; ``flow/top/pdn_trim.tcl`` removes them after pdngen, and the bank's M8 straps there reach M9 through the other straps that cross the bank. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
 The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are of the current sites, from ``signoff run signoff/cqm_top.toml --only grid,power,ir,electrical,slack,routing`` on top run 9 (cqm_top route record), whose ECO stage had not run. That stage changes no wire and no supply shape when it swaps threshold voltages only, as in release 1.0. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
 

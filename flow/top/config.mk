@@ -49,6 +49,7 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_trim.tcl
 
 # scan: synchronizer stages stay plain flip-flops
 export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common

@@ -75,7 +75,12 @@ for {set round 0} {$round < 8} {incr round} {
       lappend far [lindex $sink 0]
     }
     incr leaf_splits
-    set name "clkbuf_leaf_split_$leaf_splits"
+    # the first free name, since a tree that was split before already holds some
+    set index $leaf_splits
+    while {[$block findInst "clkbuf_leaf_split_$index"] ne "NULL" || [$block findNet "clkbuf_leaf_split_${index}_net"] ne "NULL"} {
+      incr index
+    }
+    set name "clkbuf_leaf_split_$index"
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
