@@ -3,7 +3,7 @@ Kokand-CQM integration
 
 ``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
 
-Figures come from the clean ``make signoff`` runs of commit c78334f and of release 1.0 (commit 97350c0), whose sign-off figures, router counts and ECO swaps equal those of top run 8 and bank route run 8 (Kokand-CQM release 1.0). In this manual the release run is release 1.0's. The pins of the notch's north edge, the M9 straps and the bump sites follow commit e8f97d2 (release 1.1, not yet released), whose figures come from its floorplan and from top run 9 (cqm_top route record, Run 9): the pin positions, the bump sites and grid, the static drop and the clock insertion delays. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
+Figures come from the clean ``make signoff`` runs of commit c78334f and of release 1.0 (commit 97350c0), whose sign-off figures, router counts and ECO swaps equal those of top run 8 and bank route run 8 (Kokand-CQM release 1.0). In this manual the release run is release 1.0's. The pins of the notch's north edge, the M9 straps and the bump sites follow commit e8f97d2 (release 1.1, not yet released), whose figures come from its floorplan (the pin positions, the bump sites and grid) and from top run 10, the build of commit be0e589 by ``make signoff`` (cqm_top route record, Run 10): the static drop and the clock insertion delays. Run 10 failed the sign-off's drc on 13 grid vias at bank 7, since removed, so its figures are of a candidate build, not of a release. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
 
 Outline
 -------
@@ -339,9 +339,9 @@ A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off 
 
 With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Where an M9 strap reaches over a bank's side by less than a cut, as at bank 7's west side (0.024 um), pdngen still puts a column of V8 cuts in the sliver, which would stick out of the strap; ``flow/top/pdn_trim.tcl`` removes them after pdngen, and the bank's M8 straps there reach M9 through the other straps that cross the bank. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
-The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are of the current sites, from ``signoff run signoff/cqm_top.toml --only grid,power,ir,electrical,slack,routing`` on top run 9 (cqm_top route record), whose ECO stage had not run. That stage changes no wire and no supply shape when it swaps threshold voltages only, as in release 1.0. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
+The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are of the current sites, from the sign-off's ``ir`` check in ``make signoff`` of commit be0e589 (top run 10, cqm_top route record; Kokand-CQM release 1.1 record, second build), run on the final database after the ECO stage. That run failed the sign-off's drc on 13 V8 vias at bank 7, since removed (M8 and M9 grid, above), so these are figures of a candidate build; on run 9's routed database, before its ECO stage, the top read 1.544% on VDD and 1.153% on VSS. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
 
-.. list-table:: Static drop, bank of release 1.0 and top of run 9 (e8f97d2, routed database before its ECO stage; estimates, see below)
+.. list-table:: Static drop, bank of release 1.0 and top of run 10 (be0e589, final database; estimates, see below)
    :header-rows: 1
 
    * - Level
@@ -356,13 +356,13 @@ The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the t
      - 1%
    * - ``cqm_top`` sign-off
      - the M9 bump sites above
-     - 1.544% (10.8 mV at a leaf clock buffer in the spine, x = 254.6)
-     - 1.153% (8.07 mV at a leaf clock buffer in the spine, x = 235.5)
+     - 1.547% (10.8 mV at a leaf clock buffer in the spine, x = 254.6)
+     - 1.116% (7.81 mV at a leaf clock buffer in the spine, x = 244.5)
      - 2%
    * - Both levels, ``scripts/ir_sum.py``
      - 
-     - 1.888%
-     - 1.661%
+     - 1.891%
+     - 1.624%
      - 3%
 
 Both drops are estimates. The bank's analysis draws each SRAM at the power that the bank's limits give it for the drop (1.1 mW for a flow-table macro and 0.7 mW for a port-table macro, at one read per cycle) in place of a current from an SRAM model, and the top's analysis draws each bank's power at one node of the bank's supply pins (record "cqm_top against the bank's own views", Run 5). The sum adds the worst node of each level wherever it lies, so it bounds the drop at any flip-flop of a bank.
@@ -388,16 +388,16 @@ Clocks, resets and scan
 
 The ``clk`` pin's wire crosses bank 5 on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). Its global route is replaced by one M7 column (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5. The tree builder grows the register tree from the root buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``). The release run's tree needed no split, nor did top run 8's (46.1 um).
 
-A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. ``reg_clk`` has its own small tree from its pin.
+A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. In top run 10 (be0e589) the target was 342.7 ps, the pins arrived at 334.1 to 349.1 ps, banks 1, 4 and 6 took one delay buffer and banks 2 and 5 two, and 7 leaves were split, the farthest having reached 100.0 um before its split (flow log ``4_1_cts.log``). ``reg_clk`` has its own small tree from its pin.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of the port's clock at the block's port registers (Port budgets), so the chip's clock tree must clock the leaf partition and the transmit block at the mean arrival at those registers in the table below, and the register requester at that of ``reg_clk``, rather than at the pins.
 
-``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are of top run 9 (commit e8f97d2, cqm_top route record), measured on its routed database before the ECO stage, whose swaps of threshold voltage touch no clock cell. Without the derate the late mean over its 411 clk port registers at SS is 439.6 ps. On release 1.0's database, measured by hand the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the clocks check has not run on run 9. Run 9's tree arrives about 30 ps later than release 1.0's at the top's registers (late mean of every clk register at SS 457.6 ps, against 424.4 ps), and the chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
+``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are of top run 10 (commit be0e589, cqm_top route record), measured by the ``insertion_delay`` step of its ``make signoff`` on the final database after the ECO stage, whose one buffer lies on a data net. That build failed the sign-off's drc on grid vias above every signal layer (cqm_top route record, Run 10), so the figures are of a candidate build. Without the derate the late mean over its 411 clk port registers at SS is 439.5 ps (run 9: 439.6 ps). On release 1.0's database, measured in a scratch session the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the sign-off's clocks check passed on run 10 with the mean arrival of the port registers that its run computed. Run 10's tree arrives about 35 ps later than release 1.0's at the top's registers (late mean of every clk register at SS 459.3 ps, against 424.4 ps; run 9 457.6 ps), and the chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
 
-.. list-table:: Clock arrival at the top's registers, min to max (mean), top run 9
+.. list-table:: Clock arrival at the top's registers, min to max (mean), top run 10 (be0e589)
    :header-rows: 1
 
    * - Sinks
@@ -408,50 +408,50 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - FF late (ps)
    * - Credit lane input registers (``crd_valid``, ``crd_data``)
      - 136
-     - 407.4 to 420.7 (416.1)
-     - 461.9 to 478.1 (472.7)
-     - 257.4 to 269.2 (265.8)
-     - 290.6 to 304.9 (301.0)
+     - 407.7 to 423.1 (417.5)
+     - 462.3 to 480.7 (474.3)
+     - 257.4 to 270.8 (266.7)
+     - 290.6 to 306.6 (302.0)
    * - ``crd_ready`` registers and reset stages
      - 11
-     - 406.8 to 419.9 (413.6)
-     - 461.7 to 476.1 (469.1)
-     - 257.4 to 268.4 (262.6)
-     - 291.2 to 303.1 (296.9)
+     - 406.2 to 418.3 (414.0)
+     - 461.0 to 474.8 (469.6)
+     - 257.0 to 268.1 (263.1)
+     - 290.8 to 303.4 (297.4)
    * - Egress registers (``msg_valid``, ``msg_data``) and reset stages
      - 267
-     - 386.2 to 419.9 (401.8)
-     - 437.8 to 475.5 (455.7)
-     - 243.8 to 271.9 (254.4)
-     - 275.5 to 307.2 (287.6)
+     - 390.3 to 419.1 (400.9)
+     - 442.3 to 474.6 (454.7)
+     - 246.7 to 270.8 (254.0)
+     - 278.4 to 305.9 (287.1)
    * - Register port inputs (``reg_clk``)
      - 45
-     - 215.8 to 225.9 (222.1)
-     - 242.9 to 254.8 (250.3)
-     - 125.7 to 135.5 (131.7)
-     - 141.3 to 152.8 (148.3)
+     - 202.7 to 212.5 (208.7)
+     - 228.6 to 240.2 (235.6)
+     - 118.6 to 127.8 (124.3)
+     - 133.4 to 144.3 (140.1)
    * - Register port outputs (``reg_clk``)
      - 31
-     - 217.6 to 225.0 (220.2)
-     - 245.2 to 253.6 (248.4)
-     - 127.6 to 134.1 (130.5)
-     - 143.6 to 151.1 (147.0)
+     - 204.9 to 211.0 (207.6)
+     - 231.3 to 238.2 (234.7)
+     - 120.8 to 126.2 (123.8)
+     - 136.2 to 142.3 (139.6)
    * - Every clk register of the top
      - 7,467
-     - 373.9 to 422.4 (402.7)
-     - 426.4 to 479.6 (457.6)
-     - 234.7 to 273.4 (254.5)
-     - 265.8 to 309.0 (288.0)
+     - 375.1 to 424.3 (404.2)
+     - 425.8 to 481.8 (459.3)
+     - 236.0 to 272.4 (255.8)
+     - 266.9 to 308.1 (289.5)
    * - Every reg_clk register of the top
      - 80
-     - 215.8 to 225.9 (221.3)
-     - 242.9 to 254.8 (249.4)
-     - 125.7 to 135.5 (131.1)
-     - 141.3 to 152.8 (147.7)
+     - 202.7 to 212.5 (208.2)
+     - 228.6 to 240.2 (235.1)
+     - 118.6 to 127.8 (124.0)
+     - 133.4 to 144.3 (139.8)
 
 The bank's flip-flops are reached through the view's clock tree path, so their arrival is the pin's arrival plus that path, an estimate that rests on the bank's timing view.
 
-.. list-table:: Clock arrival at the bank pins (top run 9) and at the bank's flip-flops (estimate)
+.. list-table:: Clock arrival at the bank pins (top run 10, be0e589) and at the bank's flip-flops (estimate)
    :header-rows: 1
 
    * - Pin
@@ -460,45 +460,45 @@ The bank's flip-flops are reached through the view's clock tree path, so their a
      - Flip-flops, SS late (ps)
      - Flip-flops, FF early (ps)
    * - ``u_bank0/clk``
-     - 276.9, 312.4
-     - 180.5, 203.4
-     - 454.9 to 499.0
-     - 276.7 to 311.5
+     - 269.9, 304.3
+     - 173.4, 195.4
+     - 446.8 to 490.9
+     - 269.5 to 304.3
    * - ``u_bank1/clk``
-     - 255.8, 288.5
-     - 160.0, 180.2
-     - 430.9 to 475.1
-     - 256.2 to 291.0
+     - 257.6, 290.6
+     - 162.0, 182.4
+     - 433.0 to 477.2
+     - 258.1 to 292.9
    * - ``u_bank2/clk``
-     - 246.9, 277.9
-     - 151.4, 170.0
-     - 420.3 to 464.5
-     - 247.6 to 282.4
+     - 247.3, 278.3
+     - 151.8, 170.4
+     - 420.7 to 464.9
+     - 248.0 to 282.8
    * - ``u_bank3/clk``
-     - 259.2, 292.6
-     - 164.7, 185.7
-     - 435.0 to 479.2
-     - 260.8 to 295.6
+     - 263.7, 297.7
+     - 169.5, 191.2
+     - 440.1 to 484.2
+     - 265.6 to 300.4
    * - ``u_bank4/clk``
-     - 257.8, 290.6
-     - 161.2, 181.4
-     - 433.1 to 477.2
-     - 257.4 to 292.1
+     - 255.2, 287.9
+     - 160.2, 180.4
+     - 430.4 to 474.5
+     - 256.3 to 291.1
    * - ``u_bank5/clk``
-     - 245.2, 275.8
-     - 149.5, 167.7
+     - 245.3, 275.8
+     - 149.6, 167.7
      - 418.2 to 462.4
      - 245.7 to 280.5
    * - ``u_bank6/clk``
-     - 248.4, 279.9
-     - 154.4, 173.5
-     - 422.3 to 466.4
-     - 250.5 to 285.3
+     - 250.9, 282.6
+     - 156.1, 175.5
+     - 425.0 to 469.2
+     - 252.3 to 287.1
    * - ``u_bank7/clk``
-     - 249.9, 281.7
-     - 158.1, 177.9
-     - 424.1 to 468.2
-     - 254.3 to 289.1
+     - 247.9, 279.4
+     - 156.4, 176.0
+     - 421.8 to 466.0
+     - 252.6 to 287.4
 
 Banks 0 and 3 arrive latest, as in release 1.0, whose chains to them (236.7 and 236.1 um) took no delay buffer.
 

@@ -391,5 +391,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 
      - 
      - cqm_top_route.rst
+   * - cqm_bank
+     - release 1.1 build of be0e589 (``make signoff``), ``--record`` and ``--release``: SIGNOFF PASS
+     - be0e589
+     - sign-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - release.rst
+   * - cqm_top
+     - run 10, the same ``make signoff``: one ECO buffer for a slew miss on M5 (334.2 ps), whole top routed again; sign-off failed drc (V8.AUX.1, 14 cuts at bank 7) and nothing else
+     - be0e589
+     - sign-off
+     - +17.4
+     - 0
+     - +5.0
+     - 0
+     - 14
+     - 5,537
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

@@ -137,3 +137,39 @@ Release 1.1 (the block placed a second time, in MY) is not released. ``make sign
 
 The bank's runs printed ``SIGNOFF PASS cqm_bank: 27 passed`` under ``--record``, which left runs/signoff.csv unchanged, and ``SIGNOFF PASS cqm_bank: 28 passed`` under ``--release``, with every figure equal to release 1.0's. The top routed with no violation and stopped in its ECO stage on three pins over the slew limit; the cause, the sign-off of its routed database and the fix that followed are in the cqm_top route record (Run 9), and the chip trial on views written from that database in the chip trial record. The hand-off, the own checks and the top's sign-off steps did not run.
 
+Release 1.1, second build
+-------------------------
+
+Release 1.1 is still not released. ``make signoff`` of commit be0e589, which carries the egress channel's M3 adjustment (ff70e2f) and the hand-off views, chip trial and insertion delay targets, ran from a fresh clone with an empty ``build/`` on 25 December 2026 from 04:48 UTC, at ``NUM_CORES=8``, top at 14 threads. The script printed these step lines (each failed step also printed the tail of its log)::
+
+    PASS bank_build (2852 s)
+    PASS bank_views (73 s)
+    PASS bank_signoff (2149 s)
+    PASS bank_release (2326 s)
+    PASS top_build (10973 s)
+    PASS vt_mix (3 s)
+    PASS scan_shift (1354 s)
+    PASS x_after_reset (4 s)
+    FAIL top_signoff (1832 s, build/release/top_signoff.log)
+    PASS ir_sum (0 s)
+    PASS flat_timing (744 s)
+    PASS floorplan (15 s)
+    PASS pin_strip (9 s)
+    FAIL leaf_split (1 s, build/release/leaf_split.log)
+    PASS insertion_delay (144 s)
+    FAIL top_release (2232 s, build/release/top_release.log)
+    FAIL handoff (1 s, build/release/handoff.log)
+    FAIL chip_trial (0 s, build/release/chip_trial.log)
+    signoff: 13 passed, 5 failed
+
+- The bank passed again, with every figure equal to release 1.0's: ``SIGNOFF PASS cqm_bank: 27 passed`` under ``--record`` and ``SIGNOFF PASS cqm_bank: 28 passed`` under ``--release`` (setup +9.339 ps at SS, hold +7.456 ps at FF, 36.388 mW, 21,746 cells).
+- The top (top run 10 in the cqm_top route record) routed with no violation. Its ECO stage made no swap, buffered the one pin still over the slew limit (``g_bank[2].u_message_s14/_39_/A``, 334.2 ps against 320, on a message lane now run down the egress channel on M5), and routed the whole top again with no violation. Final report: setup +18.7 ps at SS, hold +5.0 ps at FF.
+- ``top_signoff`` failed on drc alone: 14 markers of rule V8.AUX.1 ('V8 must be inside M8 and M9') at x = 443.21 um in the windows of its sample, where an M9 strap of VDD reaches 0.024 um over bank 7 and pdngen put a one-column V8 array in the sliver. The other 27 checks passed: setup +17.358 ps at SS, hold +4.973 ps at FF, 307.48 mW, 5,536.5 um2 of the top's own cells, drop 1.547% on VDD and 1.116% on VSS, every pin within the slew limit. Under ``--record`` the run wrote the top's figures into the clone's runs/signoff.csv; the committed file keeps release 1.0's, since this run did not pass.
+- ``leaf_split`` failed: the project's test split run 10's tree a second time and asked for instance names that the flow's own split had already used (cqm_top route record, Run 10).
+- The project's other checks passed on run 10's databases: ``vt_mix`` (SLVT 25.8% of the bank, 24.2% of the top's own 35,998 cells, 25.6% of the whole 216,678), ``scan_shift`` (4 chains a bank, 37 at the top), ``x_after_reset``, ``ir_sum`` (VDD 0.344 + 1.547 = 1.891%, VSS 0.508 + 1.116 = 1.624%), ``flat_timing`` (func setup +9.3 ps at SS, hold +5.0 ps at FF; shift setup +229.4 ps at SS, hold +5.0 ps at FF), ``floorplan``, ``pin_strip`` and ``insertion_delay``.
+- ``top_release`` (``signoff run signoff/cqm_top.toml --release -j 12``) failed on the same 14 markers: ``SIGNOFF FAIL cqm_top (not signed off): 28 passed; failed: drc``, ``record`` and ``levels`` among the 28.
+- ``handoff`` stopped at once, as its staleness rule requires (``stale: build/signoff/cqm_top/report.json: verdict FAIL, checks not run: 0, so no SIGNOFF PASS``), and ``chip_trial`` then found no top abstract in ``build/handoff``.
+
+The whole run took 4 hours 54 minutes (04:48 to 09:42 UTC).
+
+Both faults are fixed in commit 5944b08 (``flow/top/pdn_trim.tcl``, ``flow/top/leaf_split.tcl``; cqm_top route record, Run 10). As a trial, the 13 via instances were deleted from a copy of run 10's GDS (KLayout, in a scratch folder) and ``signoff run signoff/cqm_top.toml --only drc -D top=FOLDER -j 6`` ran on it with run 10's database: the deck found no marker in a judged rule on the same 363 windows (``drc_violations`` 0, against 14), and the check failed only on ``gds/wires``, which found the 182 cuts of those 13 vias in the database and not in the edited GDS, as the trial's own mismatch. That run judged an edited GDS, not a build. A clean ``make signoff`` of that commit has not run.

@@ -25,7 +25,12 @@ Release 1.1 places the block a second time, in MY, for the second scheduler core
 - `make handoff` adds the top's abstract (L outline, notch free, `SYMMETRY Y`), its Liberty model at SS, TT and FF, the bump sites, and SDC files that source nothing outside the hand-off, each read back by an OpenROAD session with only the kit and the hand-off (499fadc).
 - `make chip-trial` places both cores on the kit's tracks with one bump array and checks pins, bump sites and overlap, and `make insertion-delay` measures the clock arrivals that the chip must meet (499fadc, 6f50b3d). Both join `make signoff`.
 
-`make signoff` of e8f97d2 from a clean clone signed the bank off again under `--record` (`SIGNOFF PASS cqm_bank: 27 passed`) and `--release` (`SIGNOFF PASS cqm_bank: 28 passed`), with every figure equal to release 1.0. The top routed with no violation but stopped in the ECO stage, where `repair_design` ended with EST-0104 on three pins over the slew limit (390.6 ps against 320) at the end of message lanes that the global router had run 150 um down the egress channel on M3 (runs/cqm_top_route.rst, Run 9). On that routed database before the ECO stage, sign-off's grid, power, routing, slack and ir checks passed (setup +15.9 ps, hold +0.9 ps, drop 1.544% VDD and 1.153% VSS, both levels 1.888% and 1.661%), and the chip trial passed on views written from it (runs/chip_trial.rst). ff70e2f keeps M3 to a fifth of its capacity in the egress channel, which moves those nets to M5 at global route. It has not been routed in detail. Release 1.1 needs `make signoff` of the commit that carries it to pass every step.
+Two clean `make signoff` runs of release 1.1 candidates have not passed (runs/release.rst):
+
+- e8f97d2: the bank passed under `--record` and `--release` with release 1.0's figures; the top stopped in its ECO stage on three pins over the slew limit (390.6 ps against 320) on message lanes run down the egress channel on M3 (runs/cqm_top_route.rst, Run 9). ff70e2f moved them to M5.
+- be0e589: the bank passed again; the top routed and its ECO stage buffered the one pin left over the slew limit and routed again (setup +18.7 ps, hold +5.0 ps). The top's sign-off then passed 27 checks (setup +17.358 ps at SS, hold +4.973 ps at FF, drop 1.547% VDD and 1.116% VSS) and failed drc: 14 V8 cuts that pdngen put in a 0.024 um sliver where a VDD strap reaches over bank 7 (runs/cqm_top_route.rst, Run 10). The project's leaf split test also failed on a name clash in a tree that the flow had already split. The hand-off and chip trial steps need both levels signed off, so they did not pass.
+
+Both faults are fixed in the tree (5944b08), and the ECO stage now repairs slew ahead of its threshold-voltage swaps (496e221). CI passed on 5944b08 (`ci: 10 passed, 0 failed`, 19 minutes, fresh clone, empty HOME). Release 1.1 needs a clean `make signoff` of the commit that carries them to pass every step.
 
 The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the bank's outline, which the bank's limits now carry as a goal. A later RTL change needs a reason from a report, a review or a failing test (Kokand-CQM specification).
 
@@ -59,7 +64,7 @@ These are listed with their reasons in doc/verification.rst, doc/integration.rst
 - The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases, but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
 - The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
-- Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above).
+- Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above): the build of be0e589 failed the sign-off's drc on the grid's V8 vias at bank 7. The fix is checked on a new floorplan, and by the sign-off's drc on run 10's GDS with those vias deleted from a copy by a KLayout script (no marker in a judged rule; runs/release.rst), not on a build.
 - After any change of master on the extracted parasitics, the ECO stage's `repair_design` and `repair_timing` stop with EST-0104 (runs/cqm_top_route.rst, Run 9). The stage now repairs slew before its threshold-voltage swaps and, where the swaps leave hold under the margin, runs again with buffering alone. That order ran in sessions cut off before the route, on run 9's database, and has not been routed (runs/cqm_top_eco.rst, Repairs after the swaps).
 - Release 1.1's hand-off views, read check and chip trial have run only on a trial hand-off from a routed database that missed the slew limit, not through `make handoff` on a signed-off build. Each SPEF is still tied to its judged database only through the flow's result folders (runs/handoff.rst).
 - The top's own cells exceed the earlier plan of 16,000, which the specification now corrects; the area recovery that its Sizes section names has not been tried.
