@@ -49,7 +49,7 @@ The sign-off command's mutant draw (``signoff run --only mutants``) passes at bo
 - In an earlier draw of the bank, a mutant on the load condition of a bank's command-data register survived: at the bank's own ports it changes nothing unless the command data change in the cycle after a command, which the bench, driving the bank through the top, does not do.
 - The bank's draw number 2 sets bit 5 of ``stored`` to 0 in the input buffer's comparison ``stored == held`` for a held level of 1 alone (read off the draw's netlist), so a held level of 33 is also taken as 1, and S7 then fills slots 1 to 3 of its group with the buffer's oldest credits ORed with the credits in S6. It shows only in a take of S7 while S6 brings a credit and 33 credits are held. Without a register access no such take finds more than 32 held: a group waits for free entries at most four cycles, since one entry is issued a cycle, so the eight cycles before a take always hold two takes, whose eight tokens are then still on their way back or in S3 to S6. Counted on a copy of the RTL, the takes of the earlier bench with a credit in S6 found at most 32 held in bank 0. A register access that holds an issue slot stretches one wait to five cycles, and the held levels of ``test=input_drain`` use eight flow-table reads to reach 33, 34 and 35 held beside a credit in S6. On the draw's mutated netlist that run fails with the mutant on (``flow 2878 delivered 50 credits but only 46 were accepted``, in bank 0's held levels) and passes with none. In the bank's draw with the present bench, ``test=input_drain`` catches it.
 - The bank's draw number 20 keeps the port-table read selection open for macro 1 during a port write (``port_enable & {4{~port_write}}``, bit 1). It survives, and is left listed: ``make formal-port-read-select`` proves, by k-induction from a reset over every input sequence (SymbiYosys, Yices, depth 6), that a lookup with this mutant differs from the design's only in ``msg_data`` while ``msg_valid`` is low. The documents leave that value free. Kokand-CQM interface, Message lanes, states that ``msg_data`` carries no meaning while ``msg_valid`` is low, and the bank's ``msg_data`` is the message in the top-level format (Kokand-CQM interface, Partition ports). Kokand-CQM specification says nothing of ``msg_data`` outside a message. No test may therefore require a value there, and the bench checks none.
-- The bank's draw number 96 writes slot 0's allocation into entry 5 in every cycle in which that entry is free (``place[slot][entry] && !entry_valid[entry]``, slot and entry read off the draw's netlist). It survives and is left listed for the same reason as number 20, but the claim that it changes only ``msg_data`` while ``msg_valid`` is low rests on a reading of the RTL, not on a proof (a k-induction on two copies of the 46-entry buffer with invariants on its pointers did not finish in 30 minutes and was dropped; a second miter, of the two buffers with their lookups and with the equality of every valid entry, of the pointers and of the match registers asserted between the copies, left the induction step undecided after 20 minutes at depth 1 in three forms, while the invariants of one buffer alone closed at depth 1 in 24 s): an allocation into entry 5 from any slot writes its own data after slot 0's in the same cycle, a free entry takes part in no match, and its count reaches only the issue count that the lookup carries, unused, beside an empty slot when the buffer is empty with the head at entry 5.
+- The bank's draw number 96 writes slot 0's allocation into entry 5 in every cycle in which that entry is free (``place[slot][entry] && !entry_valid[entry]``, slot and entry read off the draw's netlist). It survives and is left listed for the same reason as number 20. ``make formal-coalesce-entry`` proves it in two parts, for a bank that powers up in the same state as the design's: two 46-entry buffers, the design's and the mutant's, keep ``advance`` and ``issue_valid`` equal and every valid issue's flow and count equal, and two lookups that differ only in the issue flow and count of cycles in which ``issue_valid`` is low differ only in ``msg_data`` while ``msg_valid`` is low. The step from the two parts to the bank's ports is argued in the buffer's harness, not checked on one model of the whole bank. Earlier tries were undecided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the buffers with their lookups after 20 minutes at depth 1. Yosys had kept the buffer's entry arrays as memories, which the solver reads as arrays; with them mapped to flip-flops the buffer's induction closes at depth 1.
 - The coalescing buffer's tail meeting its head was caught by random traffic in one earlier sign-off draw and missed with other seeds, so a later draw can lose it.
 
 Fault trial in the coalescing buffer
@@ -108,5 +108,7 @@ The project's own checks are in ``flow/checks.mk``. Each has a spoilt input unde
      - a proof by k-induction (SymbiYosys, Yices, depth 16) over every input sequence from a reset, on the register block, the top's two command stages and one bank's lookup: in every cycle in which the lookup writes a table, a copy of its command-data register that loads without ``cfg_valid`` holds the same data as the register as written. An invariant proved with it counts one command token through the stages while the register block waits for the bank, and none otherwise. A cover shows a flow write and a port write reached. The spoilt input is a register block whose command fields load whenever the synchronized request is high; the proof must fail on it
    * - ``formal-port-read-select``, ``formal-port-read-select-bad`` (``tests/formal/port_read_select.sv``)
      - a proof by k-induction (SymbiYosys, Yices, depth 6) over every input sequence from a reset, on two copies of a bank's lookup with the same inputs and shared table read data, the second with the port-table read selection kept open for macro 1 during a port write (the bank's draw number 20, made from the RTL by the target): every output is the same in every cycle, except ``msg_data`` while ``msg_valid`` is low and a table's address and write data while the table takes none. An invariant proved with it keeps the two ECC counter sets equal. A cover shows a port write to macro 1 and a changed ``msg_data`` reached. The spoilt input selects macro 1 in every cycle, which changes valid messages; the proof must fail on it. Both targets run in CI (about 5 and 2.5 minutes)
+   * - ``formal-coalesce-entry``, ``formal-coalesce-entry-bad`` (``tests/formal/coalesce_entry.sv``, ``tests/formal/lookup_gate.sv``)
+     - two proofs by k-induction (SymbiYosys, Yices) over every input sequence from a reset, both copies powering up in the same state. The first, at depth 1, takes two coalescing buffers at the bank's depth of 46 entries with the same inputs, the second with the bank's draw number 96 made from the RTL by the target: ``advance`` and ``issue_valid`` are equal in every cycle, and ``issue_flow`` and ``issue_count`` wherever ``issue_valid`` is high. Invariants proved with it hold the valid entries as one run from the head to the tail and the two copies' state equal except entry 5's data while that entry is free. The second, at depth 2, takes two lookups whose issue flow and count are equal only while ``issue_valid`` is high: every output is the same, except ``msg_data`` while ``msg_valid`` is low and a table's address and write data while the table takes none. Covers show entry 5 issued and then about to take other data while free, and a message and a changed ``msg_data`` reached. The spoilt inputs are a buffer whose entry 5 takes slot 0's data in every cycle, valid or free, and a lookup that enables the flow table from ``issue_flow`` alone; each must fail (by BMC, the buffer's outputs compared from step 8, the first in which entry 5 can be issued). The buffer's proof takes about 25 minutes, so neither target is in CI
    * - ``top-leaf-split-test`` (``tests/leaf_split.tcl``)
      - the clock tree's leaf split run again on the built tree at 30 um: it must split at least one leaf and leave no flip-flop farther than 30 um from its leaf buffer; at the flow's own 50 um on run 8's tree it finds nothing to split and fails

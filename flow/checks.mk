@@ -196,3 +196,53 @@ formal-port-read-select-bad:
 	sby -f -d $(FORMAL_WORK)/port_read_select_bad tests/formal/port_read_select.sby bad; test $$? -eq 2
 	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_WORK)/port_read_select_bad/logfile.txt
 	grep -q 'failed assertion port_read_select' $(FORMAL_WORK)/port_read_select_bad/logfile.txt
+
+# Proof that the bank's mutant on the free-entry write of the coalescing buffer, which
+# writes slot 0's allocation into entry 5 whenever that entry is free, changes only
+# msg_data while msg_valid is low, for a bank that powers up in the same state as the
+# design. The buffer keeps advance, issue_valid and every valid issue
+# (tests/formal/coalesce_entry.sv, at the bank's depth of 46 entries), and the lookup
+# takes no issue data while issue_valid is low (tests/formal/lookup_gate.sv). The mutant
+# and two spoilt copies are made from the RTL here: a buffer whose entry 5 takes slot 0's
+# data in every cycle, and a lookup that enables the flow table from issue_flow alone.
+# sby's status line must read PASS for the proofs and the covers, and FAIL for the
+# spoilt copies. The buffer's proof takes 20 to 25 minutes.
+COALESCE_WRITE := ^        if (place\[slot\]\[entry\] && !entry_valid\[entry\]) begin$$
+COALESCE_MUTANT := ^module cqm_coalesce_mutant \#($$
+LOOKUP_ENABLE := (issue_valid & (issue_flow\[10:9\] == 2'(macro)))
+.PHONY: formal-coalesce-entry formal-coalesce-entry-bad
+
+formal-coalesce-entry:
+	grep -q '^  parameter int CB_DEPTH = 46$$' rtl/cqm_bank.sv
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/coalesce_entry_prove $(FORMAL_WORK)/coalesce_entry_cover $(FORMAL_WORK)/coalesce_lookup_gate_prove $(FORMAL_WORK)/coalesce_lookup_gate_cover
+	sed -e 's/^module cqm_coalesce #($$/module cqm_coalesce_mutant #(/' -e 's/$(COALESCE_WRITE)/        if ((place[slot][entry] || (slot == 0 \&\& entry == 5)) \&\& !entry_valid[entry]) begin/' rtl/cqm_coalesce.sv >$(FORMAL_WORK)/coalesce_entry_mutant.sv
+	test "$$(grep -c '$(COALESCE_MUTANT)' $(FORMAL_WORK)/coalesce_entry_mutant.sv)" -eq 1
+	test "$$(grep -c '^        if ((place\[slot\]\[entry\] || (slot == 0 && entry == 5)) && !entry_valid\[entry\]) begin$$' $(FORMAL_WORK)/coalesce_entry_mutant.sv)" -eq 1
+	sby -f -d $(FORMAL_WORK)/coalesce_entry_prove tests/formal/coalesce_entry.sby prove
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/coalesce_entry_prove/logfile.txt
+	grep -q 'successful proof by k-induction' $(FORMAL_WORK)/coalesce_entry_prove/logfile.txt
+	sby -f -d $(FORMAL_WORK)/coalesce_entry_cover tests/formal/coalesce_entry.sby cover
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/coalesce_entry_cover/logfile.txt
+	test "$$(grep -c 'summary:   reached cover statement' $(FORMAL_WORK)/coalesce_entry_cover/logfile.txt)" -eq 2
+	sby -f -d $(FORMAL_WORK)/coalesce_lookup_gate_prove tests/formal/lookup_gate.sby prove
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/coalesce_lookup_gate_prove/logfile.txt
+	grep -q 'successful proof by k-induction' $(FORMAL_WORK)/coalesce_lookup_gate_prove/logfile.txt
+	sby -f -d $(FORMAL_WORK)/coalesce_lookup_gate_cover tests/formal/lookup_gate.sby cover
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/coalesce_lookup_gate_cover/logfile.txt
+	test "$$(grep -c 'summary:   reached cover statement' $(FORMAL_WORK)/coalesce_lookup_gate_cover/logfile.txt)" -eq 2
+
+formal-coalesce-entry-bad:
+	mkdir -p $(FORMAL_WORK)
+	rm -rf $(FORMAL_WORK)/coalesce_entry_bad $(FORMAL_WORK)/coalesce_lookup_gate_bad
+	sed -e 's/^module cqm_coalesce #($$/module cqm_coalesce_mutant #(/' -e 's/$(COALESCE_WRITE)/        if ((place[slot][entry] \&\& !entry_valid[entry]) || (slot == 0 \&\& entry == 5)) begin/' rtl/cqm_coalesce.sv >$(FORMAL_WORK)/coalesce_entry_spoilt.sv
+	test "$$(grep -c '$(COALESCE_MUTANT)' $(FORMAL_WORK)/coalesce_entry_spoilt.sv)" -eq 1
+	test "$$(grep -c '^        if ((place\[slot\]\[entry\] && !entry_valid\[entry\]) || (slot == 0 && entry == 5)) begin$$' $(FORMAL_WORK)/coalesce_entry_spoilt.sv)" -eq 1
+	sby -f -d $(FORMAL_WORK)/coalesce_entry_bad tests/formal/coalesce_entry.sby bad; test $$? -eq 2
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_WORK)/coalesce_entry_bad/logfile.txt
+	grep -q -E 'failed assertion coalesce_entry\.issue_(flow|count)_equal' $(FORMAL_WORK)/coalesce_entry_bad/logfile.txt
+	sed "s/$(LOOKUP_ENABLE)/(issue_flow[10:9] == 2'(macro))/" rtl/cqm_lookup.sv >$(FORMAL_WORK)/coalesce_lookup_spoilt.sv
+	test "$$(grep -c "= (issue_flow\[10:9\] == 2'(macro)) | (flow_command" $(FORMAL_WORK)/coalesce_lookup_spoilt.sv)" -eq 1
+	sby -f -d $(FORMAL_WORK)/coalesce_lookup_gate_bad tests/formal/lookup_gate.sby bad; test $$? -eq 2
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_WORK)/coalesce_lookup_gate_bad/logfile.txt
+	grep -q 'failed assertion lookup_gate.flow_enable_equal' $(FORMAL_WORK)/coalesce_lookup_gate_bad/logfile.txt

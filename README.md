@@ -51,7 +51,7 @@ The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the 
 | Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, release 1.0 (97350c0) |
 | Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.344% VDD, 0.508% VSS (pins as sources); top 1.668% VDD, 1.332% VSS (M9 bump sites as sources); both levels added 2.013% VDD, 1.840% VSS | sign-off `ir` at both levels and `make ir-sum`, release 1.0 (97350c0) |
 | Flat timing across both levels | no negative slack | func setup +9.3 ps at SS, hold +4.5 ps at FF; shift setup +355.1 ps at SS, hold +4.5 ps at FF | `make flat-timing` and `make handoff`, release 1.0 (97350c0) |
-| Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; 20 proved by `make formal-port-read-select`) | release 1.0 (97350c0), both bank runs |
+| Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; proved by `make formal-port-read-select` and `make formal-coalesce-entry`) | release 1.0 (97350c0), both bank runs |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 and 19 (survivor 93, the command-data load condition, proved to change no table write by `make formal-command-hold`) | release 1.0 (97350c0), both top runs |
 | DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample; also with seeds 1 to 8 at the bank and 1 and 2 at the top) and lvs; the top's detailed route ends with no violation | release 1.0 (97350c0), `--release` runs of both levels |
 
@@ -62,7 +62,7 @@ The SRAMs have a typical-only timing view, which every corner reads with a 10% d
 These are listed with their reasons in doc/verification.rst, doc/integration.rst and the run records.
 
 - The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases, but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
-- The bank's survivor 96 is left listed because it changes only `msg_data` while `msg_valid` is low, which the interface leaves free. That claim rests on a reading of the RTL. Two proofs were tried, and neither was decided: a k-induction on two copies of the buffer stopped after 30 minutes, and a miter of the two buffers with their lookups stopped after 20 minutes at depth 1.
+- The bank's survivor 96 is proved by `make formal-coalesce-entry` in two parts, the coalescing buffer at its 46 entries and the lookup, for copies that power up in the same state. The step from the two parts to the bank's ports is argued in the harness, not checked on one model of the bank (doc/verification.rst, Mutants).
 - The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
 - Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above): the build of be0e589 failed the sign-off's drc on the grid's V8 vias at bank 7. The fix is checked on a new floorplan, and by the sign-off's drc on run 10's GDS with those vias deleted from a copy by a KLayout script (no marker in a judged rule; runs/release.rst), not on a build.
 - After any change of master on the extracted parasitics, the ECO stage's `repair_design` and `repair_timing` stop with EST-0104 (runs/cqm_top_route.rst, Run 9). The stage now repairs slew before its threshold-voltage swaps and, where the swaps leave hold under the margin, runs again with buffering alone. That order ran in sessions cut off before the route, on run 9's database, and has not been routed (runs/cqm_top_eco.rst, Repairs after the swaps).
@@ -97,7 +97,7 @@ It runs the bench, the mutant draw and coverage of both levels through `signoff 
 | `make bank-check-floorplan`, `bank-check-routed`, `top-check-floorplan`, `bank-check-placed` | the project's floorplan and placement rules, utilization of the routed bank among them, and their failing cases (`-bad`) |
 | `make bank-pin-strip-bad`, `top-leaf-split-test` | the abstract's strip check on a strip that the bank's own M6 enters (must fail), and the clock tree's leaf split run again on the built tree at 30 um |
 | `make checks`, `checks-final`, `checks-bad` | the project's own checks (doc/verification.rst) |
-| `make formal-command-hold`, `formal-port-read-select` and their `-bad` targets | the proofs that the command-data register's load condition changes no table write and that the bank's survivor 20 changes only `msg_data` while `msg_valid` is low, and their spoilt inputs, on which they must fail |
+| `make formal-command-hold`, `formal-port-read-select`, `formal-coalesce-entry` and their `-bad` targets | the proofs that the command-data register's load condition changes no table write and that the bank's survivors 20 and 96 change only `msg_data` while `msg_valid` is low, and their spoilt inputs, on which they must fail; the third takes about 25 minutes and is not in CI |
 | `make bank-picture`, `top-picture`, `bank-route-picture`, `top-route-picture` | the layout pictures under runs/pictures |
 
 `build/` holds every result and may be a link to a cache folder.
