@@ -3,7 +3,7 @@ Kokand-CQM integration
 
 ``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
 
-Figures come from the clean ``make signoff`` runs of commit c78334f and of release 1.0 (commit 97350c0), whose sign-off figures, router counts and ECO swaps equal those of top run 8 and bank route run 8 (Kokand-CQM release 1.0). In this manual the release run is release 1.0's. The pins of the notch's north edge, the M9 straps and the bump sites follow commit e8f97d2 (release 1.1, not yet released), whose figures come from its floorplan (the pin positions, the bump sites and grid) and from top run 10, the build of commit be0e589 by ``make signoff`` (cqm_top route record, Run 10): the static drop and the clock insertion delays. Run 10 failed the sign-off's drc on 13 grid vias at bank 7, since removed, so its figures are of a candidate build, not of a release. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
+Figures come from the clean ``make signoff`` runs of release 1.1 (commit 5bbc26d, top run 11) and of release 1.0 (commit 97350c0, top run 8 and bank route run 8), Kokand-CQM releases. The bank is the same database in both. The top of release 1.1 differs from release 1.0's by the pins of the notch's north edge, the M9 straps and the bump sites (commit e8f97d2), the egress channel's M3 adjustment (ff70e2f) and the grid trim at bank 7 (5944b08). The pins, bump sites and grid, the static drop, the clock tree stage and the clock insertion delays are release 1.1's. Where a figure says "release run", it is release 1.0's; release 1.1's run repeated the bank's figures and the channels to the digit and passed the scan shift check on the same 37 chains, and the top's M7 wire length and wire capacitance (Layers; The bank's timing model) were not measured again on release 1.1. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
 
 Outline
 -------
@@ -339,9 +339,9 @@ A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off 
 
 With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Where an M9 strap reaches over a bank's side by less than a cut, as at bank 7's west side (0.024 um), pdngen still puts a column of V8 cuts in the sliver, which would stick out of the strap; ``flow/top/pdn_trim.tcl`` removes them after pdngen, and the bank's M8 straps there reach M9 through the other straps that cross the bank. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
-The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are of the current sites, from the sign-off's ``ir`` check in ``make signoff`` of commit be0e589 (top run 10, cqm_top route record; Kokand-CQM release 1.1 record, second build), run on the final database after the ECO stage. That run failed the sign-off's drc on 13 V8 vias at bank 7, since removed (M8 and M9 grid, above), so these are figures of a candidate build; on run 9's routed database, before its ECO stage, the top read 1.544% on VDD and 1.153% on VSS. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
+The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are release 1.1's, from the sign-off's ``ir`` check in the ``--record`` run of its ``make signoff`` (commit 5bbc26d, top run 11, cqm_top route record), on the final database after the ECO stage. The candidate build of be0e589 (top run 10) read the same figures to the digit. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
 
-.. list-table:: Static drop, bank of release 1.0 and top of run 10 (be0e589, final database; estimates, see below)
+.. list-table:: Static drop, release 1.1 (5bbc26d, final databases; estimates, see below)
    :header-rows: 1
 
    * - Level
@@ -386,18 +386,18 @@ Clocks, resets and scan
      - x = 102.992, above the channel between banks 3 and 4
      - 5.0 ns, asynchronous to ``clk``, and 10 ns in shift
 
-The ``clk`` pin's wire crosses bank 5 on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). Its global route is replaced by one M7 column (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5. The tree builder grows the register tree from the root buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``). The release run's tree needed no split, nor did top run 8's (46.1 um).
+The ``clk`` pin's wire crosses bank 5 on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). Its global route is replaced by one M7 column (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5. The tree builder grows the register tree from the root buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``). Release 1.0's tree needed no split, nor did top run 8's (46.1 um); release 1.1's was split 7 times.
 
-A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. In top run 10 (be0e589) the target was 342.7 ps, the pins arrived at 334.1 to 349.1 ps, banks 1, 4 and 6 took one delay buffer and banks 2 and 5 two, and 7 leaves were split, the farthest having reached 100.0 um before its split (flow log ``4_1_cts.log``). ``reg_clk`` has its own small tree from its pin.
+A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. In release 1.1 (top run 11, as in the candidate top run 10) the target was 342.7 ps, the pins arrived at 334.1 to 349.1 ps, banks 1, 4 and 6 took one delay buffer and banks 2 and 5 two, and 7 leaves were split, the farthest having reached 100.0 um before its split (flow log ``4_1_cts.log``). ``reg_clk`` has its own small tree from its pin.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of the port's clock at the block's port registers (Port budgets), so the chip's clock tree must clock the leaf partition and the transmit block at the mean arrival at those registers in the table below, and the register requester at that of ``reg_clk``, rather than at the pins.
 
-``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are of top run 10 (commit be0e589, cqm_top route record), measured by the ``insertion_delay`` step of its ``make signoff`` on the final database after the ECO stage, whose one buffer lies on a data net. That build failed the sign-off's drc on grid vias above every signal layer (cqm_top route record, Run 10), so the figures are of a candidate build. Without the derate the late mean over its 411 clk port registers at SS is 439.5 ps (run 9: 439.6 ps). On release 1.0's database, measured in a scratch session the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the sign-off's clocks check passed on run 10 with the mean arrival of the port registers that its run computed. Run 10's tree arrives about 35 ps later than release 1.0's at the top's registers (late mean of every clk register at SS 459.3 ps, against 424.4 ps; run 9 457.6 ps), and the chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
+``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are release 1.1's (commit 5bbc26d, top run 11, cqm_top route record), measured by the ``insertion_delay`` step of its ``make signoff`` on the final database after the ECO stage, whose one buffer lies on a data net. The candidate build of be0e589 (top run 10) read the same figures. Without the derate the late mean over its 411 clk port registers at SS is 439.5 ps (run 9: 439.6 ps). On release 1.0's database, measured in a scratch session the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the sign-off's clocks check passed on release 1.1 with the mean arrival of the port registers that its run computed. Release 1.1's tree arrives about 35 ps later than release 1.0's at the top's registers (late mean of every clk register at SS 459.3 ps, against 424.4 ps; run 9 457.6 ps), and the chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
 
-.. list-table:: Clock arrival at the top's registers, min to max (mean), top run 10 (be0e589)
+.. list-table:: Clock arrival at the top's registers, min to max (mean), release 1.1 (5bbc26d, top run 11)
    :header-rows: 1
 
    * - Sinks
@@ -451,7 +451,7 @@ The port budgets count from the mean arrival of the port's clock at the block's 
 
 The bank's flip-flops are reached through the view's clock tree path, so their arrival is the pin's arrival plus that path, an estimate that rests on the bank's timing view.
 
-.. list-table:: Clock arrival at the bank pins (top run 10, be0e589) and at the bank's flip-flops (estimate)
+.. list-table:: Clock arrival at the bank pins (release 1.1, top run 11) and at the bank's flip-flops (estimate)
    :header-rows: 1
 
    * - Pin
@@ -667,7 +667,7 @@ The second core needs x1 + 545 to be 0.016 um past a multiple of the M7 pitch so
 What changed from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 the notch's north-edge pins were on M5 and the north edge's on M7. In MY the two layers' tracks asked for lower-left x values that differ by 0.008 um modulo 0.016 um, so one set always lay off the chip's tracks. The M9 straps put VDD 3.2 um east of VSS and the bump columns put VSS 18.4 um east of VDD, so the mirrored core's supply met no shift of the first core's bump array. Both were changed in commit e8f97d2. The notch's north-edge pins moved to M7 in the same order and at the same nominal positions (about 0.01 um apart from release 1.0's), and the M9 straps and the bump columns moved as given under Power hookup.
+In release 1.0 the notch's north-edge pins were on M5 and the north edge's on M7. In MY the two layers' tracks asked for lower-left x values that differ by 0.008 um modulo 0.016 um, so one set always lay off the chip's tracks. The M9 straps put VDD 3.2 um east of VSS and the bump columns put VSS 18.4 um east of VDD, so the mirrored core's supply met no shift of the first core's bump array. Both were changed in commit e8f97d2. The notch's north-edge pins moved to M7 in the same order and at the same nominal positions (about 0.01 um apart from release 1.0's), and the M9 straps and the bump columns moved as given under Power hookup. Release 1.1 (commit 5bbc26d) is the first release with both, and its chip trial ran on the release hand-off (chip trial record, Release 1.1).
 
 Still open for the second core: no chip route was run to the pins of either core, and the timing of the chip's clock tree to the two cores is the chip's (Insertion delay gives the arrivals that each core expects).
 

@@ -3,6 +3,75 @@ Two-core chip trial
 
 ``make chip-trial`` (``flow/chip/chip_trial.tcl``, ``flow/chip/port_arcs.py``) places the top's abstract twice on a chip floorplan, the first scheduler core in R0 and the second in MY, from the hand-off and the kit's tech LEF and tracks alone. It derives both placements, lays one bump array over both and keeps the transmit block's space between the notches as a blockage, and fails unless every signal pin of both cores lies on a chip track of its layer, every bump over a core lies on an M9 strap of its own net at exactly the sites that the core's drop analysis used, and nothing overlaps. It then writes each port's model arc beside its budget. ``make chip-trial-bad`` must fail on the second core shifted by 0.001 um, on an abstract with the notch pins on M5 as in release 1.0, on the second core 129.6 um further west, where the cores overlap, and on a slow view with two ports swapped.
 
+Release 1.1
+-----------
+
+The last step of release 1.1's ``make signoff`` (commit 5bbc26d, Kokand-CQM releases, Release 1.1) ran ``make chip-trial chip-trial-bad`` on the hand-off that ``make handoff`` had just written from the databases of the two ``--record`` runs, both SIGNOFF PASS, and printed ``PASS chip_trial (3 s)``. ``make chip-trial`` printed::
+
+    chip-trial: x0 = 2.176 and y0 = 2.160, the smallest at 0.000 mod 0.064 and 0.000 mod 0.048 from the 2.160 um keep-out
+    chip-trial: x_my - x0 = 545.016 um: 0.056 mod 0.064 for the tracks and 26.616 mod 32.400 for the bumps give 26.616 mod 129.600, the smallest at or above the width 545.000
+    chip-trial: placement: core_r0 R0 at (2.176, 2.160), core_my MY at (547.192, 2.160), 0.016 um apart; transmit space x 329.176..765.192
+    chip-trial: pins: core_r0: all 570 signal pins on the chip's tracks (M7 327, M4 243), on the 0.001 um grid
+    chip-trial: pins: core_my: all 570 signal pins on the chip's tracks (M7 327, M4 243), on the 0.001 um grid
+    chip-trial: bumps: core_r0: 209 chip bumps over it, each on an M9 strap of its own net; mapped into the block they are exactly the 209 sites that its drop analysis used
+    chip-trial: bumps: core_my: 209 chip bumps over it, each on an M9 strap of its own net; mapped into the block they are exactly the 209 sites that its drop analysis used
+    chip-trial: overlap: the two L shapes and the transmit space do not overlap and lie inside the die
+    chip-trial: floorplan: every check passed
+
+The bump file that the trial read is the hand-off's ``power/cqm_top.bumps.toml``, the sites that the top's sign-off ``ir`` check used (drop 1.547% on VDD and 1.116% on VSS), so the mirrored core's sites are those that its drop was judged on. Each spoilt case failed as it must::
+
+    FAIL chip-trial: pins: core_my: 327 of 570 signal pins lie off the chip's tracks, such as clk (M7, x = 819.665, 0.001 um from a track), ...
+    FAIL chip-trial: bumps: core_my: its bump sites, mapped into the block, differ from build/handoff/power/cqm_top.bumps.toml: 0 not in the file, 209 of 209 missing ...
+    FAIL chip-trial: pins: core_my: 165 of 570 signal pins lie off the chip's tracks, such as msg_data[100] (M5, x = 757.124, 0.008 um from a track), ...
+    FAIL chip-trial: overlap: core_my and core_r0 overlap in x 417.592..547.176, y 148.160..327.160
+    FAIL chip-trial: arcs: reg_rdata[26] has no arc in the slow view
+
+.. list-table:: Port arcs of release 1.1's slow view against the specification's budgets (``build/chip_trial/port_arcs.csv``)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Budget (ps)
+     - Model arc at SS (ps)
+     - Ports whose arc and budget fit the period, counted from the pin
+   * - credit lanes in
+     - 136
+     - 425
+     - setup -237.5 to -135.5
+     - 136 of 136
+   * - credit lanes out
+     - 8
+     - 425
+     - clock to output 714.6 to 739.1
+     - 0 of 8
+   * - message lanes
+     - 264
+     - 375
+     - clock to output 469.3 to 797.5
+     - 198 of 264
+   * - register port in
+     - 50
+     - 2,000
+     - setup -57.7 to 169.7
+     - 45 of 45
+   * - register port out
+     - 33
+     - 2,000
+     - clock to output 284.1 to 432.2
+     - 30 of 30
+   * - scan in
+     - 37
+     - 100
+     - setup -248.8 to 115.8
+     - 37 of 37
+   * - scan out
+     - 37
+     - 100
+     - clock to output 547.8 to 879.8
+     - 32 of 37
+
+As on the trial hand-off below, the arcs count from the ``clk`` pin and hold the block's insertion delay (late mean 439.5 ps without derate over the 411 clk port registers at SS, ``make insertion-delay`` of the same run), while the budgets count from the mean arrival at the port registers, so outputs look about that much worse than they are. The sign-off's slack check, which times the ports from the mean arrival, passed on this database. Picture: runs/pictures/cqm_chip_trial.png (``make chip-trial-picture`` in the release clone). No chip route to the pins of either core was run.
+
 Run on a trial hand-off
 -----------------------
 
@@ -78,4 +147,4 @@ The model's arcs count from the ``clk`` pin and so hold the block's clock insert
 
 Picture: runs/pictures/cqm_chip_trial.png (``make chip-trial-picture``).
 
-Not run: ``make handoff handoff-bad`` and the read check on a build that passed its sign-off, the chip trial on such a hand-off, and any chip-level route to the pins of either core.
+Not run on the trial hand-off: ``make handoff handoff-bad`` and the read check, which ran on release 1.1 (above), and any chip-level route to the pins of either core.

@@ -74,9 +74,31 @@ Open points
 -----------
 
 - The SPEF has no checksum in either report, so it is tied to the judged database through the flow's result folders only. The bank's abstract and Liberty views are judged by the top's run, and are tied to the bank's database by their date alone.
-- Every SDC sources the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which the hand-off does not include.
+- In release 1.0's hand-off every SDC sources the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which the hand-off does not include. Release 1.1's SDC files are self-contained (below).
 - The SRAM cells (``fakeram_256x64``, ``fakeram7_256x34``) are empty in both GDS files, since the kit has no layout for them.
 - In the top's GDS every standard cell and via cell that the top and the bank both use holds each of its shapes twice, once from the top's stream and once from the merged bank. The shapes are identical, and the sign-off's drc and lvs passed on this file.
+
+Release 1.1
+-----------
+
+The last steps of release 1.1's ``make signoff`` (commit 5bbc26d, Kokand-CQM releases, Release 1.1) ran ``make handoff handoff-bad`` on 25 December 2026 (15:40 to 15:59 UTC, ``PASS handoff (1125 s)``), from the databases that the two ``--record`` runs judged, both SIGNOFF PASS. It wrote 32 files and ``manifest.csv`` into ``build/handoff`` (265 MB), among them the release 1.0 set and the top's new views::
+
+    top_views/cqm_top.lef,133746,7e818315...,cqm_top,"abstract of the L with the notch free and SYMMETRY Y, ...
+    top_views/cqm_top_fast.lib,497774,24b906a4...,cqm_top,"timing model at FF, from the routed top with the flo...
+    top_views/cqm_top_slow.lib,499113,abf4fe2d...,cqm_top,"timing model at SS, from the routed top with the flo...
+    top_views/cqm_top_typ.lib,498193,fc186ce4...,cqm_top,"timing model at TT, from the routed top with the flow...
+    power/cqm_top.bumps.toml,44135,e0af1713...,cqm_top,bump sites and drop sources that the top's sign-off ir r...
+    sdc/cqm_top.func.sdc,5079,d0b7ad6d...,cqm_top,"constraints of the func mode as sign-off read them, self-con...
+
+The manifest's commit column reads ``5bbc26de65d90a990b365b15d4ff2b1be971af38-dirty``: the top's ``--record`` run had rewritten runs/signoff.csv in the clone with release 1.1's figures before the hand-off step, and that file is the only change in the clone's tree. It is committed as release 1.1's record. The read check printed::
+
+    read check: cqm_top with cqm_top.func.sdc read
+    read check: cqm_top with cqm_top.shift.sdc read
+    read check: cqm_bank with cqm_bank.func.sdc read
+    read check: cqm_bank with cqm_bank.shift.sdc read
+    read check: top_views read
+
+and its spoilt case, the project's own func SDC, which sources the sign-off's ``sdc.tcl``, failed as it must (``Error: read check: ... sources /opt/signoff/sdc.tcl, which lies outside the hand-off``), as did the spoilt abstract and model (an M3 obstruction in the notch, a missing ``SYMMETRY Y``, a model without an arc for ``crd_data[5]``). The flat timing summary in the hand-off reads func setup +9.3 ps at SS and hold +5.0 ps at FF, shift setup +229.4 ps at SS and hold +5.0 ps at FF, as the ``flat_timing`` step of the same run. The chip trial on this hand-off is in the chip trial record.
 
 Release 1.1 views
 -----------------

@@ -413,5 +413,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 14
      - 5,537
      - cqm_top_route.rst
+   * - cqm_bank
+     - release 1.1 (``make signoff`` of 5bbc26d), ``--record`` and ``--release``: SIGNOFF PASS
+     - 5bbc26d
+     - sign-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - release.rst
+   * - cqm_top
+     - run 11, release 1.1 (the same ``make signoff``): run 10 repeated with the 13 V8 cuts removed; ``--record`` and ``--release``: SIGNOFF PASS
+     - 5bbc26d
+     - sign-off
+     - +17.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 5,537
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

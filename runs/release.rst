@@ -1,5 +1,10 @@
-Kokand-CQM release 1.0
-======================
+Kokand-CQM releases
+===================
+
+Release 1.1 is commit 5bbc26d, and release 1.0 is commit 97350c0. Each was built and judged by ``make signoff`` (``scripts/signoff_steps.sh``) in a fresh clone with an empty ``build/``. Release 1.1 is recorded in its own section at the end, after the two builds of release 1.1 candidates that did not pass.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 97350c0, whose design, constraints, flow and checks are those of fc70069 (the commits between them changed only records and documents). It was cloned afresh on 24 December 2026 into a folder with an empty ``build/``, on a 15-core machine whose cache was empty, and built and judged by ``make signoff`` (``scripts/signoff_steps.sh``): the bank at 8 threads, the top's flow stages at 14 (``TOP_NUM_CORES``), ``signoff run --record`` at ``-j 8`` and the two ``--release`` runs at ``-j 4`` each. CI in another fresh clone ran beside the first 17 minutes of the bank's build, and sign-off drc runs with other seeds (Seeds of the drc sample, below) beside the release bars. The script printed::
 
@@ -24,7 +29,7 @@ Release 1.0 is commit 97350c0, whose design, constraints, flow and checks are th
 The whole run took 4 hours 13 minutes (10:38 to 14:51 UTC).
 
 Bank
-----
+~~~~
 
 - ``bank_build``: synthesis to the routed, filled database and GDS (``make bank-final``), 44 minutes.
 - ``bank_views``: the abstract, with M6 cut back along the pin edge after the strip check of the routed bank, and one Liberty view a corner, each written in an OpenROAD session of its own.
@@ -35,7 +40,7 @@ Bank
       SIGNOFF PASS cqm_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Top
----
+~~~
 
 - ``top_build``: placement to the ECO stage (``make top-place top-cts top-grt top-route top-final top-eco``), 92 minutes. The detailed router counted 17366, 2929, 2285, 179, 16 and 0 violations by pass, as in top run 8. Before the ECO stage, setup was +58.39 ps at SS and hold -3.78 ps at FF. The stage made the same 14 swaps of launching flip-flops from LVT to RVT as in run 8 and needed no buffering, so its whole-top reroute did not run. Hold at FF is +4.51 ps.
 - ``top_signoff``: ``signoff run signoff/cqm_top.toml --record -j 8`` printed ``SIGNOFF PASS cqm_top: 28 passed``. It wrote 26 figures to runs/signoff.csv, again equal to the committed file. Setup +58.386 ps at SS, hold +4.513 ps at FF, clock slew 33.1 ps at TT, 307.49 mW, 5,440.9 um2 of the top's own cells, 28,384 cells after synthesis, 33,238 timed endpoints, drop 1.668% (VDD). The mutant draw caught 30 of 30 and 19 of 20 (survivor 93).
@@ -51,7 +56,7 @@ Top
 In both levels' runs the ``lock`` check had no locked copy to compare beside the clone, as in every clean-clone run; CI judges it. drc ran on the command's sample of windows, 36 of the bank's 165 and 363 of the top's 1,815.
 
 Project's own checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 All on this run's databases (bank ``6_final.odb``, top ``final.odb`` after the ECO stage):
 
@@ -78,12 +83,12 @@ All on this run's databases (bank ``6_final.odb``, top ``final.odb`` after the E
      - 10 splits, 807 leaves, farthest flip-flop 29.1 um from its leaf buffer at a reach of 30 um
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff handoff-bad`` wrote the 27 files of the hand-off from the databases that the two ``--record`` runs judged, and each spoilt input failed as it must (runs/handoff.rst, with the manifest). The flat timing summary in the hand-off repeats the figures of ``flat_timing`` above.
 
 Figures against the run before
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run before is the clean ``make signoff`` of c78334f (below). Every timing, power, area, drop, router and ECO figure is equal to the digit that the reports give. What differs:
 
@@ -93,7 +98,7 @@ The run before is the clean ``make signoff`` of c78334f (below). Every timing, p
 - The times. The run before had bench and mutant runs of later commits beside it (bank build 49 minutes, top build 106); this one had less beside it (44 and 92).
 
 Seeds of the drc sample
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The drc check runs the deck on a drawn sample of windows, and ``--seed`` draws others. Beside the release bars, ``signoff run signoff/NAME.toml --only drc --seed N -j J`` ran on this run's databases, each into a folder of its own:
 
@@ -119,12 +124,12 @@ The drc check runs the deck on a drawn sample of windows, and ``--seed`` draws o
 Each printed ``SIGNOFF PARTIAL``, as a run with ``--only`` does. The draws overlap, and the command does not report which windows a draw took, so the number of distinct windows checked in all was not counted. With the release runs' own draws, the bank's nine draws hold 324 window runs over its 165 windows, and the top's three draws 1,089 over its 1,815. Windows that no draw took have not been run through the deck.
 
 Earlier run: ``make signoff`` of c78334f
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On 23 and 24 December 2026 (23:39 to 03:38 UTC, 3 hours 59 minutes), with bench and mutant runs of the next commits beside it, ``make signoff`` of c78334f printed 13 PASS lines and ``signoff: 13 passed, 0 failed``: ``bank_build`` 2937 s, ``bank_views`` 84 s, ``bank_signoff`` 716 s (``SIGNOFF PASS cqm_bank: 27 passed``), ``top_build`` 6372 s, ``top_signoff`` 2463 s (``SIGNOFF PASS cqm_top: 29 passed``), and the eight own checks as above. That version of the script had no ``--record``, release bars or hand-off step, and the records of that run were taken from its logs. Its figures are the ones that this run repeats.
 
-Release 1.1, first build
-------------------------
+Release 1.1, first build (e8f97d2)
+----------------------------------
 
 Release 1.1 (the block placed a second time, in MY) is not released. ``make signoff`` of commit e8f97d2 from a fresh clone with an empty ``build/`` (started 00:18 UTC on 25 December 2026) printed::
 
@@ -137,8 +142,8 @@ Release 1.1 (the block placed a second time, in MY) is not released. ``make sign
 
 The bank's runs printed ``SIGNOFF PASS cqm_bank: 27 passed`` under ``--record``, which left runs/signoff.csv unchanged, and ``SIGNOFF PASS cqm_bank: 28 passed`` under ``--release``, with every figure equal to release 1.0's. The top routed with no violation and stopped in its ECO stage on three pins over the slew limit; the cause, the sign-off of its routed database and the fix that followed are in the cqm_top route record (Run 9), and the chip trial on views written from that database in the chip trial record. The hand-off, the own checks and the top's sign-off steps did not run.
 
-Release 1.1, second build
--------------------------
+Release 1.1, second build (be0e589)
+-----------------------------------
 
 Release 1.1 is still not released. ``make signoff`` of commit be0e589, which carries the egress channel's M3 adjustment (ff70e2f) and the hand-off views, chip trial and insertion delay targets, ran from a fresh clone with an empty ``build/`` on 25 December 2026 from 04:48 UTC, at ``NUM_CORES=8``, top at 14 threads. The script printed these step lines (each failed step also printed the tail of its log)::
 
@@ -173,3 +178,145 @@ Release 1.1 is still not released. ``make signoff`` of commit be0e589, which car
 The whole run took 4 hours 54 minutes (04:48 to 09:42 UTC).
 
 Both faults are fixed in commit 5944b08 (``flow/top/pdn_trim.tcl``, ``flow/top/leaf_split.tcl``; cqm_top route record, Run 10). As a trial, the 13 via instances were deleted from a copy of run 10's GDS (KLayout, in a scratch folder) and ``signoff run signoff/cqm_top.toml --only drc -D top=FOLDER -j 6`` ran on it with run 10's database: the deck found no marker in a judged rule on the same 363 windows (``drc_violations`` 0, against 14), and the check failed only on ``gds/wires``, which found the 182 cuts of those 13 vias in the database and not in the edited GDS, as the trial's own mismatch. That run judged an edited GDS, not a build. A clean ``make signoff`` of that commit has not run.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5bbc26d. Its design, constraints, flow and checks differ from be0e589's by the removal of the grid's V8 cuts that stuck out of an M9 strap at bank 7 and by the leaf split test's naming (5944b08), and by the ECO stage's order of repairs (496e221); 5bbc26d itself changed only records and documents. It was cloned afresh on 25 December 2026 into a folder with an empty ``build/`` and built by ``make signoff NUM_CORES=8``, the top's flow stages at 14 threads, from 10:28 UTC. Two runs of a later commit's proof (``make formal-coalesce-entry``, one thread each) ran beside the bank's and the top's builds. The script printed::
+
+    PASS bank_build (2721 s)
+    PASS bank_views (80 s)
+    PASS bank_signoff (2821 s)
+    PASS bank_release (2329 s)
+    PASS top_build (12818 s)
+    PASS vt_mix (3 s)
+    PASS scan_shift (1098 s)
+    PASS x_after_reset (2 s)
+    PASS top_signoff (1598 s)
+    PASS ir_sum (0 s)
+    PASS flat_timing (584 s)
+    PASS floorplan (11 s)
+    PASS pin_strip (8 s)
+    PASS leaf_split (1 s)
+    PASS insertion_delay (115 s)
+    PASS top_release (1514 s)
+    PASS handoff (1125 s)
+    PASS chip_trial (3 s)
+    signoff: 18 passed, 0 failed
+
+The whole run took 5 hours 31 minutes (10:28 to 15:59 UTC).
+
+Bank
+~~~~
+
+Both bank runs passed with every figure equal to release 1.0's, so runs/signoff.csv kept the bank's rows: ``SIGNOFF PASS cqm_bank: 27 passed`` under ``--record`` and ``SIGNOFF PASS cqm_bank: 28 passed`` under ``--release`` (``record`` 26 of 26 items passed). Setup +9.339 ps at SS, hold +7.456 ps at FF, 36.388 mW, 21,746 cells after synthesis, die 14,590 um2. The mutant draw left survivors 20 and 96 in both runs.
+
+Top
+~~~
+
+The top's flow (top run 11 in the cqm_top route record) repeated run 10 to the digit up to the detailed route: placement +3.2 ps and +1.0 ps, global route with no overflow and 538 hold buffers, and 15657, 2430, 1866, 73, 5, 1, 1 and 0 router violations by pass. The floorplan's grid trim printed ``pdn: 13 V8 vias removed that lay partly off M9``. The ECO stage found no hold to swap (+5.9 ps at FF), buffered the one pin over the slew limit (``g_bank[2].u_message_s14/_39_/A``, 334.2 ps against 320), and routed the whole top again in 80 minutes: 15872, 2429, 1847, 40, 1, 1 and 0 violations. Its final report read setup +18.7 ps at SS and hold +5.0 ps at FF.
+
+``signoff run signoff/cqm_top.toml --record -j 12`` printed ``SIGNOFF PASS cqm_top: 28 passed``, drc among them::
+
+    PASS  drc          3 of 3 items passed, 1592 s
+            note: the deck ran on 363 of the die's 1815 windows; --seed draws others
+    SIGNOFF PASS cqm_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``signoff run signoff/cqm_top.toml --release -j 12 --out build/signoff/cqm_top_release`` printed::
+
+    PASS  drc          3 of 3 items passed, 1509 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS cqm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``levels`` read the bank's ``--release`` run. The top's mutant draw caught 30 of 30 and 19 of 20 (survivor 93) in both runs. Clock slew at TT is 31.9 ps against 60.
+
+Figures that moved against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank figure is equal. The top's, from the ``--record`` runs (runs/signoff.csv) and the project's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Why
+   * - Setup at SS
+     - +58.386 ps
+     - +17.358 ps
+     - The worst path of release 1.1 runs from the core reset's first stage (``u_reset_ctrl.core_rst_n``) through the output gate to ``msg_valid[2]``, whose budget follows the clock tree. The loss came with the placement of the new pins and grid: top run 9 placed at +3.2 ps against run 8's +13.4 ps and finished at +15.9 ps against +58.4 ps (cqm_top route record, Run 9). Release 1.0's report is not on this machine, so its worst path was not compared.
+   * - Hold at FF
+     - +4.513 ps
+     - +4.973 ps
+     - Release 1.0's ECO stage swapped 14 launching flip-flops to RVT to reach its margin; release 1.1's route ended at +5.9 ps and needed no swap. The reroute after the slew buffer left +4.97 ps.
+   * - Top's own cells, area
+     - 35,078 cells, 5,440.9 um2
+     - 35,998 cells, 5,536.5 um2
+     - 4,540 hold buffers against 3,814 and 1,200 clock-tree buffers against 1,192. The new placement needed more hold repair at global route (538 buffers against 382 in top run 8)
+   * - Wire length
+     - 373,308 um
+     - 415,277 um
+     - The notch's north pins moved from M5 to M7 and the egress channel keeps a fifth of its M3 capacity, so that long runs go down on M5 and M7
+   * - Static drop, top
+     - VDD 1.668%, VSS 1.332%
+     - VDD 1.547%, VSS 1.116%
+     - The bump array of release 1.1 has 115 VDD and 94 VSS sites, against 89 and 69
+   * - Static drop, both levels
+     - VDD 2.013%, VSS 1.840%
+     - VDD 1.891%, VSS 1.624%
+     - as above; the bank is unchanged
+   * - Power
+     - 307.489 mW
+     - 307.481 mW
+     - 0.008 mW less
+   * - SLVT share, top
+     - 24.8% of 35,078
+     - 24.2% of 35,998
+     - 8,694 SLVT cells, about as many as in release 1.0, among 920 more cells
+   * - Flat timing
+     - func hold +4.5 ps; shift setup +355.1 ps
+     - func hold +5.0 ps; shift setup +229.4 ps
+     - Func setup is +9.3 ps in both, inside a bank. The shift mode's worst path is now the register port's address into the register block's read data (``reg_clk`` to ``clk``, under its ``set_max_delay``). Release 1.0's shift paths were not kept, so the two were not compared.
+   * - Clock arrival, every clk register of the top, SS late mean
+     - 424.4 ps
+     - 459.3 ps
+     - The tree built on the new placement arrives about 35 ps later (top run 9: 457.6 ps); the cause was not analysed. The chip clocks its partitions to release 1.1's figures (integration manual, Clock insertion delay)
+
+Project's own checks
+~~~~~~~~~~~~~~~~~~~~
+
+All on this run's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``vt_mix``
+     - SLVT 25.8% of the bank's 22,585 cells, 24.2% of the top's own 35,998, 25.6% of the whole 216,678
+   * - ``scan_shift``
+     - every flip-flop shifts on one of the bank's 4 chains and the top's 37
+   * - ``x_after_reset``
+     - every control output of both levels known under reset and after release
+   * - ``ir_sum``
+     - VDD 0.344 + 1.547 = 1.891%, VSS 0.508 + 1.116 = 1.624%, against 3%
+   * - ``flat_timing``
+     - func setup +9.3 ps at SS, hold +5.0 ps at FF; shift setup +229.4 ps at SS, hold +5.0 ps at FF
+   * - ``floorplan``
+     - channels 7.992 um below the spine and 9.960 to 10.008 um above it; bank utilization 52.03%; the routed bank with one SRAM removed fails, as it must
+   * - ``pin_strip``
+     - the strip check fails on a 1.3 um strip, as it must
+   * - ``leaf_split``
+     - 27 splits, 789 leaves, farthest flip-flop 29.8 um from its leaf buffer at a reach of 30 um
+   * - ``insertion_delay``
+     - the tables of the integration manual (Clock insertion delay); late mean at SS without the derate over the 411 clk port registers 439.5 ps
+
+Hand-off and chip trial
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff handoff-bad`` wrote the hand-off with the top's abstract, Liberty models at SS, TT and FF, bump sites and self-contained SDC files, read each back in an OpenROAD session with only the kit and the hand-off, and failed on each spoilt input as it must (runs/handoff.rst, Release 1.1). ``make chip-trial chip-trial-bad`` placed both cores, R0 and MY, from that hand-off: all 570 signal pins of each on the chip's tracks, 209 chip bumps over each on M9 straps of their own nets at exactly the sites that the top's drop analysis used, and no overlap; each spoilt case failed (runs/chip_trial.rst, Release 1.1). The clone's runs/signoff.csv, which the top's ``--record`` run rewrote with the five figures that moved (setup, hold, power, cell area, wire length), is committed as release 1.1's record.
+
+In both levels' runs the ``lock`` check had no locked copy to compare beside the clone, as in every clean-clone run; CI judges it. drc ran on the command's sample of windows, 36 of the bank's 165 and 363 of the top's 1,815; no other seed was drawn for release 1.1.

@@ -8,29 +8,24 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 
 ## Release
 
-Release 1.0 is commit 97350c0. Both levels are signed off under the release bars. `make signoff` ran from a clean clone of that commit, with an empty build folder, and finished all 16 of its steps in 4 hours 13 minutes (runs/release.rst):
+Release 1.1 is commit 5bbc26d. It places the block a second time, in MY, for the second scheduler core, from the hand-off alone. Both levels are signed off under the release bars. `make signoff` ran from a clean clone of that commit, with an empty build folder, and finished all 18 of its steps in 5 hours 31 minutes (runs/release.rst, Release 1.1):
 
-- Each level was signed off with `--record`, which wrote runs/signoff.csv. The bank printed `SIGNOFF PASS cqm_bank: 27 passed` and the top `SIGNOFF PASS cqm_top: 28 passed`.
-- Both levels then passed the release bars, with `SIGNOFF PASS cqm_bank: 28 passed` and `SIGNOFF PASS cqm_top: 29 passed` under `signoff run --release`.
-- The project's own checks passed.
-- `make handoff` wrote the hand-off views with their manifest (runs/handoff.rst).
+- `--record`: `SIGNOFF PASS cqm_bank: 27 passed` and `SIGNOFF PASS cqm_top: 28 passed`.
+- `--release`: `SIGNOFF PASS cqm_bank: 28 passed` and `SIGNOFF PASS cqm_top: 29 passed`.
+- The project's own checks passed, `make handoff` wrote the hand-off with the top's abstract, Liberty models and self-contained SDC files (runs/handoff.rst), and `make chip-trial` placed both cores from it (runs/chip_trial.rst).
+
+What release 1.1 changed against release 1.0:
+
+- The notch's north-edge pins are on M7 like the north edge's, so every vertical pin lies on the kit's M7 tracks in R0 and in MY. The M9 straps put VDD half a pitch from VSS, and the bump columns of each rail stand every 32.4 um with VSS columns halfway between VDD columns (115 VDD and 94 VSS sites). The mirrored pattern is then a shift of itself.
+- `make handoff` adds the top's abstract (L outline, notch free, `SYMMETRY Y`), its Liberty model at SS, TT and FF, the bump sites, and SDC files that source nothing outside the hand-off, each read back by an OpenROAD session with only the kit and the hand-off.
+- `make chip-trial` places both cores on the kit's tracks with one bump array and checks pins, bump sites and overlap, and `make insertion-delay` measures the clock arrivals that the chip must meet. Both join `make signoff`.
+- The egress channel keeps a fifth of its M3 capacity at global routing, the grid drops V8 cuts that would stick out of an M9 strap, and the ECO stage repairs slew before its threshold-voltage swaps.
+
+Two earlier builds of release 1.1 candidates did not pass: e8f97d2 stopped in the ECO stage on three slew misses, and be0e589 failed the top's drc on 13 V8 cuts at bank 7 (runs/release.rst).
+
+Release 1.0 is commit 97350c0, signed off for one core in R0 (`SIGNOFF PASS cqm_bank: 28 passed`, `SIGNOFF PASS cqm_top: 29 passed` under `--release`). It cannot be placed in MY.
 
 signoff/pending is empty. What remains open is listed below.
-
-### Release 1.1, in progress
-
-Release 1.1 places the block a second time, in MY, for the second scheduler core, from the hand-off alone. It is not released. Its changes are in the tree:
-
-- The notch's north-edge pins are on M7 like the north edge's, so every vertical pin lies on the kit's M7 tracks. The M9 straps put VDD half a pitch from VSS, and the bump columns of each rail stand every 32.4 um with VSS columns halfway between VDD columns (115 VDD and 94 VSS sites). The mirrored pattern is then a shift of itself (e8f97d2).
-- `make handoff` adds the top's abstract (L outline, notch free, `SYMMETRY Y`), its Liberty model at SS, TT and FF, the bump sites, and SDC files that source nothing outside the hand-off, each read back by an OpenROAD session with only the kit and the hand-off (499fadc).
-- `make chip-trial` places both cores on the kit's tracks with one bump array and checks pins, bump sites and overlap, and `make insertion-delay` measures the clock arrivals that the chip must meet (499fadc, 6f50b3d). Both join `make signoff`.
-
-Two clean `make signoff` runs of release 1.1 candidates have not passed (runs/release.rst):
-
-- e8f97d2: the bank passed under `--record` and `--release` with release 1.0's figures; the top stopped in its ECO stage on three pins over the slew limit (390.6 ps against 320) on message lanes run down the egress channel on M3 (runs/cqm_top_route.rst, Run 9). ff70e2f moved them to M5.
-- be0e589: the bank passed again; the top routed and its ECO stage buffered the one pin left over the slew limit and routed again (setup +18.7 ps, hold +5.0 ps). The top's sign-off then passed 27 checks (setup +17.358 ps at SS, hold +4.973 ps at FF, drop 1.547% VDD and 1.116% VSS) and failed drc: 14 V8 cuts that pdngen put in a 0.024 um sliver where a VDD strap reaches over bank 7 (runs/cqm_top_route.rst, Run 10). The project's leaf split test also failed on a name clash in a tree that the flow had already split. The hand-off and chip trial steps need both levels signed off, so they did not pass.
-
-Both faults are fixed in the tree (5944b08), and the ECO stage now repairs slew ahead of its threshold-voltage swaps (496e221). CI passed on 5944b08 (`ci: 10 passed, 0 failed`, 19 minutes, fresh clone, empty HOME). Release 1.1 needs a clean `make signoff` of the commit that carries them to pass every step.
 
 The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the bank's outline, which the bank's limits now carry as a goal. A later RTL change needs a reason from a report, a review or a failing test (Kokand-CQM specification).
 
@@ -38,22 +33,22 @@ The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the 
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Latency, credit to message, every bank | at most 15, equal for all | 14 for every bank | bench `test=workload`; release 1.0 (97350c0), `--record` and `--release` at both levels |
+| Latency, credit to message, every bank | at most 15, equal for all | 14 for every bank | bench `test=workload`; release 1.1 (5bbc26d), `--record` and `--release` at both levels |
 | Throughput, spread over banks | 8.0 credits per cycle | 8.0 | as above |
 | Throughput, one hot bank | 4.0 credits per cycle | 4.0 | as above |
-| Core clock, bank routed | 941 ps | setup +9.339 ps at SS, hold +7.456 ps at FF, extracted parasitics | release 1.0 (97350c0), bank `--release`; equal to bank route run 8 |
-| Core clock, top routed | 941 ps | setup +58.386 ps at SS, hold +4.513 ps at FF, every mode at SS, TT and FF; clock slew 33.1 ps at TT against 60 | release 1.0 (97350c0), top `--release`; equal to top run 8 |
-| Bank outline | 14,580 to 14,600 um2, fixed at RTL freeze | 14,590 um2 (100.44 by 145.26 um) | sign-off goal `die_area_um2`, release 1.0 (97350c0) |
-| Bank utilization | 52% at the routed stage | 52.03% of the 14,392 um2 core (cells, taps and macros) | `make bank-check-routed`, release 1.0 (97350c0) |
-| Cells per bank | about 22,000 | 21,746 after synthesis | sign-off `synth_cells`, release 1.0 (97350c0) |
-| Top's own cells | limit 32,000 after synthesis; planned size corrected to about 28,400 (Kokand-CQM specification, Sizes) | 28,384 after synthesis; 35,078 routed, of which 3,814 hold buffers and 1,192 clock-tree buffers | sign-off `synth_cells`; count of the release build of c78334f; `make vt-mix` of release 1.0 (97350c0) counts the same 35,078 |
-| SLVT share | at most 28% | bank 25.8%, top 24.8%, whole design 25.7% (routed) | `make vt-mix`, release 1.0 (97350c0) |
-| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, release 1.0 (97350c0) |
-| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.344% VDD, 0.508% VSS (pins as sources); top 1.668% VDD, 1.332% VSS (M9 bump sites as sources); both levels added 2.013% VDD, 1.840% VSS | sign-off `ir` at both levels and `make ir-sum`, release 1.0 (97350c0) |
-| Flat timing across both levels | no negative slack | func setup +9.3 ps at SS, hold +4.5 ps at FF; shift setup +355.1 ps at SS, hold +4.5 ps at FF | `make flat-timing` and `make handoff`, release 1.0 (97350c0) |
-| Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; proved by `make formal-port-read-select` and `make formal-coalesce-entry`) | release 1.0 (97350c0), both bank runs |
-| Mutants, top | 26 of 30 and 14 of 20 | 30 and 19 (survivor 93, the command-data load condition, proved to change no table write by `make formal-command-hold`) | release 1.0 (97350c0), both top runs |
-| DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample; also with seeds 1 to 8 at the bank and 1 and 2 at the top) and lvs; the top's detailed route ends with no violation | release 1.0 (97350c0), `--release` runs of both levels |
+| Core clock, bank routed | 941 ps | setup +9.339 ps at SS, hold +7.456 ps at FF, extracted parasitics | release 1.1 (5bbc26d), bank `--release`; equal to release 1.0 and bank route run 8 |
+| Core clock, top routed | 941 ps | setup +17.358 ps at SS, hold +4.973 ps at FF, every mode at SS, TT and FF; clock slew 31.9 ps at TT against 60 | release 1.1 (5bbc26d), top `--release`, top run 11 (release 1.0: +58.386 and +4.513 ps) |
+| Bank outline | 14,580 to 14,600 um2, fixed at RTL freeze | 14,590 um2 (100.44 by 145.26 um) | sign-off goal `die_area_um2`, release 1.1 (5bbc26d) |
+| Bank utilization | 52% at the routed stage | 52.03% of the 14,392 um2 core (cells, taps and macros) | `make bank-check-routed`, release 1.1 (5bbc26d) |
+| Cells per bank | about 22,000 | 21,746 after synthesis | sign-off `synth_cells`, release 1.1 (5bbc26d) |
+| Top's own cells | limit 32,000 after synthesis; planned size corrected to about 28,400 (Kokand-CQM specification, Sizes) | 28,384 after synthesis; 35,998 routed, of which 4,540 hold buffers and 1,200 clock-tree buffers | sign-off `synth_cells` and `make vt-mix`, release 1.1 (5bbc26d); the hold and clock-tree buffers from the flow's final count of top run 11 |
+| SLVT share | at most 28% | bank 25.8%, top 24.2%, whole design 25.6% (routed) | `make vt-mix`, release 1.1 (5bbc26d) |
+| Top channels | at most 12 um | 7.992 um (lower row), 9.960 to 10.008 um (upper row) | `make top-check-floorplan`, release 1.1 (5bbc26d) |
+| Static IR drop | 3% per rail (1% bank, 2% top) | bank 0.344% VDD, 0.508% VSS (pins as sources); top 1.547% VDD, 1.116% VSS (M9 bump sites as sources); both levels added 1.891% VDD, 1.624% VSS | sign-off `ir` at both levels and `make ir-sum`, release 1.1 (5bbc26d) |
+| Flat timing across both levels | no negative slack | func setup +9.3 ps at SS, hold +5.0 ps at FF; shift setup +229.4 ps at SS, hold +5.0 ps at FF | `make flat-timing`, release 1.1 (5bbc26d) |
+| Mutants, bank | 26 of 30 and 14 of 20 | 29 and 19 (survivors 20 and 96 change only `msg_data` while `msg_valid` is low, which the interface leaves free; proved by `make formal-port-read-select` and `make formal-coalesce-entry`) | release 1.1 (5bbc26d), both bank runs |
+| Mutants, top | 26 of 30 and 14 of 20 | 30 and 19 (survivor 93, the command-data load condition, proved to change no table write by `make formal-command-hold`) | release 1.1 (5bbc26d), both top runs |
+| DRC and LVS | clean | both levels pass sign-off's drc (36 of the bank's 165 windows, 363 of the top's 1,815, the command's sample) and lvs; the top's detailed route ends with no violation. Release 1.0 also passed with seeds 1 to 8 at the bank and 1 and 2 at the top; no other seed was drawn for release 1.1 | release 1.1 (5bbc26d), `--release` runs of both levels |
 
 The SRAMs have a typical-only timing view, which every corner reads with a 10% derate, so every figure that crosses an SRAM is an estimate. The kit has one set of extraction rules, which every corner reads. The top is timed on the bank's Liberty views, and flat timing across both levels stands beside it.
 
@@ -61,12 +56,12 @@ The SRAMs have a typical-only timing view, which every corner reads with a 10% d
 
 These are listed with their reasons in doc/verification.rst, doc/integration.rst and the run records.
 
-- The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases, but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
+- The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases (none was drawn for release 1.1), but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
 - The bank's survivor 96 is proved by `make formal-coalesce-entry` in two parts, the coalescing buffer at its 46 entries and the lookup, for copies that power up in the same state. The step from the two parts to the bank's ports is argued in the harness, not checked on one model of the bank (doc/verification.rst, Mutants).
-- The ECO stage's buffering branch routes the whole top again (2 hours 34 minutes in its trial), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
-- Release 1.0, the signed-off release, cannot be placed in MY: its notch pins on M5 and north pins on M7 cannot both lie on the chip's tracks, and its bump sites are not a shift of their mirror image. Release 1.1 cures both, but its top has not yet passed a clean `make signoff` (above): the build of be0e589 failed the sign-off's drc on the grid's V8 vias at bank 7. The fix is checked on a new floorplan, and by the sign-off's drc on run 10's GDS with those vias deleted from a copy by a KLayout script (no marker in a judged rule; runs/release.rst), not on a build.
-- After any change of master on the extracted parasitics, the ECO stage's `repair_design` and `repair_timing` stop with EST-0104 (runs/cqm_top_route.rst, Run 9). The stage now repairs slew before its threshold-voltage swaps and, where the swaps leave hold under the margin, runs again with buffering alone. That order ran in sessions cut off before the route, on run 9's database, and has not been routed (runs/cqm_top_eco.rst, Repairs after the swaps).
-- Release 1.1's hand-off views, read check and chip trial have run only on a trial hand-off from a routed database that missed the slew limit, not through `make handoff` on a signed-off build. Each SPEF is still tied to its judged database only through the flow's result folders (runs/handoff.rst).
+- The ECO stage's buffering branch routes the whole top again (80 minutes in release 1.1's build, for one slew buffer), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
+- After any change of master on the extracted parasitics, the ECO stage's `repair_design` and `repair_timing` stop with EST-0104 (runs/cqm_top_route.rst, Run 9). The stage now repairs slew before its threshold-voltage swaps and, where the swaps leave hold under the margin, runs again with buffering alone. Release 1.1's build took the slew branch and needed no swap, so the branch that swaps and then buffers has run only in sessions cut off before the route (runs/cqm_top_eco.rst, Repairs after the swaps).
+- Each SPEF in the hand-off is tied to its judged database only through the flow's result folders (runs/handoff.rst).
+- The chip trial checks placement, tracks and bumps from the hand-off; no chip route to the pins of either core was run.
 - The top's own cells exceed the earlier plan of 16,000, which the specification now corrects; the area recovery that its Sizes section names has not been tried.
 
 ## Tools
