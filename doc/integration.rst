@@ -3,7 +3,7 @@ Kokand-CQM integration
 
 ``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
 
-Figures come from the clean ``make signoff`` runs of release 1.1 (commit 5bbc26d, top run 11) and of release 1.0 (commit 97350c0, top run 8 and bank route run 8), Kokand-CQM releases. The bank is the same database in both. The top of release 1.1 differs from release 1.0's by the pins of the notch's north edge, the M9 straps and the bump sites (commit e8f97d2), the egress channel's M3 adjustment (ff70e2f) and the grid trim at bank 7 (5944b08). The pins, bump sites and grid, the static drop, the clock tree stage and the clock insertion delays are release 1.1's. Where a figure says "release run", it is release 1.0's; release 1.1's run repeated the bank's figures and the channels to the digit and passed the scan shift check on the same 37 chains, and the top's M7 wire length and wire capacitance (Layers; The bank's timing model) were not measured again on release 1.1. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
+Figures come from the clean ``make signoff`` runs of release 1.1 (commit 5bbc26d, top run 11) and of release 1.0 (commit 97350c0, top run 8 and bank route run 8), Kokand-CQM releases. The bank is the same database in both. The top of release 1.1 differs from release 1.0's by the pins of the notch's north edge, the M9 straps and the bump sites (commit e8f97d2), the egress channel's M3 adjustment (ff70e2f) and the grid trim at bank 7 (5944b08). The pins, bump sites and grid, the static drop, the clock tree stage and the clock insertion delays are release 1.1's. Where a figure says "release run", it is release 1.0's; release 1.1's run repeated the bank's figures and the channels to the digit and passed the scan shift check on the same 37 chains, and the top's M7 wire length (Layers) was not measured again on release 1.1. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
 
 Outline
 -------
@@ -625,7 +625,7 @@ The top is built and signed off against the bank's abstract and one Liberty view
 - a clock-to-output arc for every output except ``cfg_rdata[27]`` to ``cfg_rdata[29]``, which are tied low and have none,
 - the clock tree path from ``clk`` to the bank's flip-flops and SRAMs, as a minimum and a maximum.
 
-The view leaves out the bank's internal paths, which only the bank's own sign-off times (setup +9.3 ps at SS and hold +7.5 ps at FF, release run), and the shift mode at the top reads the same functional views. Two limits of the kit hold at both levels. The SRAMs (``fakeram_256x64``, ``fakeram7_256x34``) have a typical view only, which every corner reads with a derate of 10% each way (0.90 early, 1.10 late) in place of corner data. The kit has one set of extraction rules, which every corner reads, so wire delays do not move with the corner (wire capacitance 39.05 pF at SS and at FF in the bank, 63.35 pF in the top, release run).
+The view leaves out the bank's internal paths, which only the bank's own sign-off times (setup +9.3 ps at SS and hold +7.5 ps at FF, release run), and the shift mode at the top reads the same functional views. Two limits of the kit hold at both levels. The SRAMs (``fakeram_256x64``, ``fakeram7_256x34``) have a typical view only, which every corner reads with a derate of 10% each way (0.90 early, 1.10 late) in place of corner data. The kit has one set of extraction rules, which every corner reads, so wire delays do not move with the corner (wire capacitance 39.05 pF at SS and at FF in the bank, 70.2 pF in the top, sign-off's corners check of release 1.1; 63.35 pF in release 1.0's top).
 
 The following figures are therefore estimates:
 
