@@ -112,7 +112,7 @@ Credit lanes
 
 A credit is transferred on lane k at a rising edge of ``clk`` where ``crd_valid[k]`` and ``crd_ready[k]`` are both high. The lane's data is then taken whatever its content. A credit with count 0 is accepted and dropped. It uses no FIFO place, returns no message and costs no token.
 
-``crd_ready[k]`` is a register output. It can fall while ``crd_valid[k]`` is high, and ``crd_valid[k]`` may rise or fall at any edge. The leaf needs no knowledge of banks: every lane may carry credits for any bank in any order. ``crd_ready`` is low while ``rst_n`` is low, from the instant the pin falls, and stays low until the reset has passed every internal reset stage (see the specification, Resets).
+``crd_ready[k]`` is a register output. It can fall while ``crd_valid[k]`` is high, and ``crd_valid[k]`` may rise or fall at any edge. The leaf needs no knowledge of banks: every lane may carry credits for any bank in any order. ``crd_ready`` is low while ``rst_n`` is low, from the instant the pin falls, and stays low until the reset has passed every internal reset stage (see the specification, Resets). It first rises at the fifth rising edge of ``clk`` after ``rst_n`` rises.
 
 Message lanes
 ~~~~~~~~~~~~~
@@ -167,7 +167,7 @@ Register map
      - entry in all eight replicas, bits ``[26:0]`` of ``reg_wdata``
    * - 2, ECC counters
      - ``reg_addr[5:3]`` = bank, ``reg_addr[1:0]`` = counter
-     - counter in ``[15:0]``
+     - counter in ``[15:0]``, other bits 0
      - clears the counter; data ignored
    * - 3, control
      - any
@@ -302,11 +302,11 @@ Every port of the partition is registered inside it, except ``clk`` and the scan
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's first reset stage
+     - synchronous reset, active low, from the top's first reset stage. The bank takes credits and commands from the second rising edge of ``clk`` after ``rst_n`` rises.
    * - ``crd_valid[3:0]``
      - in
      - 4
-     - credit slot k valid; valid slots are packed from slot 0, oldest first
+     - credit slot k valid; valid slots are packed from slot 0, oldest first. S6 and the input buffer never hold more than 40 credits together, and a credit leaves them at the edge that moves it into S7, which ``crd_token`` reports.
    * - ``crd_flow[43:0]``
      - in
      - 44
@@ -334,7 +334,7 @@ Every port of the partition is registered inside it, except ``clk`` and the scan
    * - ``cfg_op[2:0]``
      - in
      - 3
-     - 0 flow read, 1 flow write, 2 port read, 3 port write, 4 counter read, 5 counter clear; 6 and 7 are reserved, do nothing and give no ``cfg_done``
+     - 0 flow read, 1 flow write, 2 port read, 3 port write, 4 counter read, 5 counter clear; 6 and 7 are reserved, do nothing and give no ``cfg_done``, and are not commands, so the bank takes the next command in any later cycle
    * - ``cfg_addr[10:0]``
      - in
      - 11
@@ -354,7 +354,7 @@ Every port of the partition is registered inside it, except ``clk`` and the scan
    * - ``cfg_rdata[31:0]``
      - out
      - 32
-     - read result with ``cfg_done``, else 0
+     - result of a read with its ``cfg_done``, else 0
    * - ``scan_en``
      - in
      - 1
@@ -368,4 +368,4 @@ Every port of the partition is registered inside it, except ``clk`` and the scan
      - 4
      - chain outputs; driven low until stitched
 
-``cfg_flip`` packs the injection register's fields as ``{enable_b, position_b[5:0], enable_a, position_a[5:0]}``. A bank takes a new command only after ``cfg_done`` of the last one, which the top's register block ensures by running one access at a time.
+``cfg_flip`` packs the injection register's fields as ``{enable_b, position_b[5:0], enable_a, position_a[5:0]}``. A bank takes a new command only after ``cfg_done`` of the last one, which the top's register block ensures by running one access at a time. ``cfg_op``, ``cfg_addr``, ``cfg_wdata`` and ``cfg_flip`` are ignored while ``cfg_valid`` is low, and so are the bits that a command does not use.

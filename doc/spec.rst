@@ -25,7 +25,7 @@ Targets
      - 10 ns on both clocks, ``scan_en`` at 1
    * - Latency, credit accepted to message sampled
      - at most 15 cycles, equal for every bank; the design has 14
-   * - Throughput, credits spread evenly over banks
+   * - Throughput, credits spread evenly over banks (one credit for each bank in every cycle, with no register traffic)
      - 8.0 credits per cycle
    * - Throughput, one hot bank whose flows are pending
      - 4.0 credits per cycle
@@ -110,14 +110,14 @@ Ingress and lane flow control
 
 The lane input register (S1) takes ``crd_valid`` and ``crd_data`` of every lane at every edge at which the lane is ready, with no logic in front of it. In the next cycle the credit's bank is decoded and, unless its count is 0, the credit is written into the lane FIFO of (lane, bank). There are 64 lane FIFOs, each four credits deep, each credit 13 bits (local flow index and count).
 
-``crd_ready`` is registered, so the leaf can transfer at the edge after the one that cleared it. Two credits can therefore still arrive after the ready register is computed: the one accepted at the edge that loads it and the one accepted at the next edge. The ready of lane k is loaded with 1 only if, for each of its eight FIFOs, the occupancy after the loading edge (including the write from S1 at that edge, and not counting pops at that edge) plus two is at most four. In steady streaming a FIFO holds one credit after each edge, so ready stays high. Pops at the loading edge are ignored, which only costs a cycle of ready when a FIFO is nearly full.
+``crd_ready`` is registered, so the leaf can transfer at the edge after the one that cleared it. Two credits can therefore still arrive after the ready register is computed: the one accepted at the edge that loads it and the one accepted at the next edge. The ready of lane k is loaded with 1 if, and only if, for each of its eight FIFOs, the occupancy after the loading edge (including the write from S1 at that edge, and not counting pops at that edge) plus two is at most four. In steady streaming a FIFO holds one credit after each edge, so ready stays high. Pops at the loading edge are ignored, which only costs a cycle of ready when a FIFO is nearly full.
 
 The rule makes overflow impossible: after the loading edge a FIFO holds at most two, and at most two more credits of the lane can reach it before the rule is applied again.
 
 Concentrators and tokens
 ------------------------
 
-Bank b has one concentrator. In each cycle it looks at the heads of the eight lane FIFOs of bank b and picks up to four of them, at most one per lane, in round-robin order starting at the lane after the last lane picked. It picks no more credits than it holds tokens. The picked credits are loaded into S3 as slots 0 to 3, packed from slot 0 in pick order, and each spends one token.
+Bank b has one concentrator. In each cycle it looks at the heads of the eight lane FIFOs of bank b and picks up to four of them, at most one per lane, in round-robin order starting at the lane after the last lane picked (lane 0 after a reset). It picks no more credits than it holds tokens. The picked credits are loaded into S3 as slots 0 to 3, packed from slot 0 in pick order, and each spends one token.
 
 A token stands for one place in the bank's input buffer. The token count resets to 40. The bank reports on ``crd_token`` the number of credits that entered S7 at the last edge, from the buffer or straight from S6, the report passes two return spine registers, and the concentrator adds it to its count. The count is updated as ``count - picked + returned`` at every edge.
 
@@ -131,7 +131,7 @@ The bank's input register (S6) takes the four slots from the spine. The input bu
 Coalescing buffer
 -----------------
 
-The coalescing buffer holds ``CB_DEPTH`` entries (a parameter of ``cqm_bank``, 16 to 48) in allocation order, as a circular queue with a head and a tail. An entry has a valid bit, an open bit, an 11-bit local flow index and a 4-bit count of pending credits (1 to 15). An open entry can still take credits; a flow has at most one open entry, and any number of closed ones.
+The coalescing buffer holds ``CB_DEPTH`` entries (a parameter of ``cqm_bank``, 16 to 48, and 46 in ``cqm_top``) in allocation order, as a circular queue with a head and a tail. An entry has a valid bit, an open bit, an 11-bit local flow index and a 4-bit count of pending credits (1 to 15). An open entry can still take credits; a flow has at most one open entry, and any number of closed ones.
 
 S7 (match). The group of up to four credits taken from the input buffer and S6 compares each flow with every valid open entry, with the flows of the group in S8 (the group held in the match register, whose merge is computed in the same cycle), and with the lower-numbered credits of its own group. The group and the results are loaded into the match register at the edge at which the group in S8 leaves it.
 
@@ -257,7 +257,7 @@ The core reset then passes one further register stage at the top, copied for the
      - ``reg_ack`` low, no request taken, the request level low.
      - An access that the core side had started runs to its end without acknowledge. A request raised in the first cycle after release is taken as a new one and acknowledged once done has fallen.
 
-No reset clears a table or the read-data register.
+With both resets asserted, the access under way is completed or abandoned without acknowledge, and a port-table write is made in every replica or in none. No reset clears a table or the read-data register.
 
 Clocks
 ------
