@@ -10,8 +10,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # functional mode holds scan_en low
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The flow leaves scan_en free so that shift paths get hold repair. It is static
-  # around capture, and its fan-out tree gets two cycles.
+  # The flow leaves scan_en free so that shift paths get hold repair. The sign-off's
+  # shift mode times scan_en at the shift period, so the flow gives its fan-out tree
+  # two cycles.
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]
 }

@@ -5,9 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift holds scan_en high
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -24,6 +21,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # port budgets from the mean clock arrival
 set outside [at_mean_arrival clk]
+
+# scan enable, left free so that its tree is timed at the shift period along with
+# shift and capture paths
+set_input_delay {*}$outside -max 6000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan chains
 set_input_delay {*}$outside -max 6000 [get_ports {scan_in[*]}]

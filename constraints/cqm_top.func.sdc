@@ -53,8 +53,8 @@ set_input_delay {*}$core -max 425 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   # The flow leaves scan_en free, so that its tree is built and shift paths get hold
-  # repair. It is static around capture, so its tree gets two clk cycles, and the
-  # enables of the reg_clk chain are timed in the shift mode alone.
+  # repair. The sign-off's shift mode times scan_en at the shift period, so the flow
+  # gives its tree two clk cycles and leaves the enables of the reg_clk chain to it.
   set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk]
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]

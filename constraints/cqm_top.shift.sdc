@@ -16,9 +16,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift holds scan_en high
-set_case_analysis 1 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
@@ -43,7 +40,8 @@ set_input_delay {*}$register -min 0 $register_in
 set_output_delay {*}$register -max 2000 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
-# scan enable
+# scan enable, left free so that its tree to every scan and clock-gate enable, the
+# reg_clk chain's too, is timed at the shift period along with shift and capture paths
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 

@@ -63,9 +63,9 @@ The plan was reviewed before design work, and a second time later, each time fro
      - ``clk`` drops on M7 across bank 5 to a root buffer at the middle of the spine, and the trunk is symmetric (specification, Clocks).
      - not run yet: the first clock-tree run of the top
    * - S1
-     - A table write has finished and done is high. A short core reset clears done while the registered request is still high, and the requester, having seen reg_ack, lowers reg_req and drives the next address and data. The core, idle after reset, takes the still-high request as a new one and writes with the changed inputs, corrupting an entry.
+     - A table write has finished and done is high. A short core reset clears done while the registered request is still high, and the requester, having seen reg_ack, lowers reg_req and drives the next address and data. The core, idle after reset, takes the still-high request as a new one and writes with the changed inputs, corrupting an entry. With the fields held, the core still ran the finished write again after its acknowledge, without the injected flip that the first run stored.
      - breaks function
-     - The register side lowers its request level at the edge that raises reg_ack, holds reg_ack until reg_req falls, and keeps address, direction and data in registers that only a new request loads (specification, Register block).
+     - The register side lowers its request level at the edge that raises reg_ack, holds reg_ack until reg_req falls, and keeps address, direction and data in registers that only a new request loads. A core reset keeps done while the synchronized request level is high, and no access starts in reset (specification, Register block).
      - bench ``test=reset_core``
    * - S2
      - With a two-stage synchronizer and further synchronous reset stages, a short core reset let crd_ready reopen from the synchronizer output while the later stages were still in reset, so credits accepted at two edges were discarded, and old messages could show.

@@ -531,7 +531,7 @@ Read from the RTL of the reset control and not simulated, the release of ``rst_n
 Scan chains
 ~~~~~~~~~~~
 
-The block has 37 chains, each with its input and output pins side by side on the north edge. In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. No chain crosses a clock domain or holds a synchronizer flip-flop.
+The block has 37 chains, each with its input and output pins side by side on the north edge. In shift mode both clocks run at 10 ns and ``scan_en`` is 1 while the chains shift. Its tree to every scan and clock-gate enable is timed at that period, from 4,000 ps of input delay at the block's pin and 6,000 ps at the bank's. No chain crosses a clock domain or holds a synchronizer flip-flop.
 
 .. list-table:: Chains, release run (flow logs of both levels)
    :header-rows: 1

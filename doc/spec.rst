@@ -22,7 +22,7 @@ Targets
    * - Register clock ``reg_clk``
      - 5.0 ns, asynchronous to ``clk``
    * - Scan shift
-     - 10 ns on both clocks, ``scan_en`` at 1
+     - 10 ns on both clocks, ``scan_en`` at 1 while the chains shift and timed as an input at that period
    * - Latency, credit accepted to message sampled
      - at most 15 cycles, equal for every bank; the design has 14
    * - Throughput, credits spread evenly over banks (one credit for each bank in every cycle, with no register traffic)
@@ -231,7 +231,7 @@ The register port's request is registered in ``reg_clk`` under ``reg_rst_n``. Th
 
 The request level passes a two-stage synchronizer into ``clk``. The core side starts an access when the synchronized level is high and its done level is low, taking the captured address, direction and data; they are stable because the register side holds them while the level is high. The core side sends the command over the cfg bus, through two spine registers, to the addressed bank, or to every bank for a port-table write, waits for ``cfg_done`` from each addressed bank (two return spine registers) and loads the read data into a read-data register that no reset clears. It then raises done, which passes a two-stage synchronizer into ``reg_clk``. Done falls when the synchronized request level is low.
 
-If the synchronized request level falls while an access is under way, the register side was reset: the access runs to its end and done stays low, so no acknowledge follows. A request level that is high when the core side is idle and done is low is a new request. The control register and the injection register lie in the core side.
+If the synchronized request level falls while an access is under way, the register side was reset: the access runs to its end and done stays low, so no acknowledge follows. A request level that is high when the core side is idle and out of reset and done is low is a new request. A core reset clears done only once the synchronized request level is low, so an access that finished before ``rst_n`` is acknowledged, also while ``rst_n`` is low, and is not run again. An access that the reset abandoned, or a request not yet started, is executed from its captured fields after release and acknowledged after that run. No access starts while the core side is in reset, so the command fields and the read data stay put while the register side may sample them. The control register and the injection register lie in the core side.
 
 Register accesses reach a bank at the S9 slot with priority over lookups. A flow-table write reads the 64-bit word in one slot and writes it back in the next with the addressed half replaced by the new codeword and the other half exactly as read. A port-table access holds the S9 slot so that the port SRAM is free in S10, and reads or writes it then. Slot costs are in Kokand-CQM interface.
 
@@ -251,8 +251,8 @@ The core reset then passes one further register stage at the top, copied for the
      - While asserted
      - After release
    * - ``rst_n`` alone
-     - ``crd_ready`` and ``msg_valid`` low. Lane FIFOs, input buffers, coalescing buffers, lookup pipelines and ECC counters are cleared, token counts set to 40, the injection register cleared. A register request is held without acknowledge; an access under way is abandoned.
-     - A request still held is executed from its captured fields and acknowledged. Tables keep their contents.
+     - ``crd_ready`` and ``msg_valid`` low. Lane FIFOs, input buffers, coalescing buffers, lookup pipelines and ECC counters are cleared, token counts set to 40, the injection register cleared. An access that finished before the reset is acknowledged. A request not yet started is held without acknowledge, and an access under way is abandoned.
+     - A request still held is executed from its captured fields and acknowledged after that run, without injected flips. A finished access is not run again, so a read returns the data of its one access and a table write keeps the flips it was made with. Tables keep their contents.
    * - ``reg_rst_n`` alone
      - ``reg_ack`` low, no request taken, the request level low.
      - An access that the core side had started runs to its end without acknowledge. A request raised in the first cycle after release is taken as a new one and acknowledged once done has fallen.

@@ -26,7 +26,7 @@ Runs
    * - ``test=ecc``
      - single and double flips in both tables through the injection register; messages, read flags and all four counters of every bank, each cleared alone.
    * - ``test=reset_core``
-     - short and long core resets in mid-traffic, then hot traffic into a full buffer; a core reset just after an acknowledged write while the requester changes address and data; a request pending through a core reset; an access in the first cycle after the reset ends.
+     - short and long core resets in mid-traffic, then hot traffic into a full buffer; a core reset just after an acknowledged write while the requester changes address and data; a request pending through a core reset; an access in the first cycle after the reset ends. A two-cycle core reset swept in 0.8 ns steps across a flow-table write with one flip armed (28 points) and across a write of the injection register (16 points), from the core side's start edge to the usual acknowledge: where ``reg_ack`` comes at the usual latency the entry must read back with its flip and the injection register as 0, and every request gets exactly one acknowledge.
    * - ``test=reset_reg``
      - a register reset in mid-access (no acknowledge), then an access in the first ``reg_clk`` cycle after the reset ends, acknowledged exactly once.
    * - ``test=reset_phase``
@@ -35,6 +35,8 @@ Runs
      - random credits with counts 0 to 3, random lane valids and occasional register traffic.
    * - ``test=input_drain``
      - every bank in turn takes bursts of 80 to 87 credits and one of 150 over 64 flows, so that every credit allocates an entry of its own, the coalescing buffer fills and the input buffer backs up. Once the lanes are empty the input buffer drains four credits a take with nothing arriving, so its takes find every held count of the burst length's residue mod 4, down to 1, 2, 3 or 4 credits. Every credit must come out as a message of its own count, and the whole burst within its length plus 28 cycles. The run catches a mutant on the held count of two in bank 4's input buffer, which every other run missed in the top's mutant draw. Then, in every bank, a burst of 74 credits fills the coalescing buffer and leaves about 30 credits held, and one credit a cycle follows, which keeps the held level since one entry is issued a cycle. Eight flow-table reads of the bank each take one issue slot and raise the held level by one, until the tokens run out at 36, so S7 takes groups with a credit arriving in S6 beside 30 to 35 held credits. Each credit must come out as a message of its own count, in order for its flow.
+
+The core-reset sweep of ``test=reset_core`` tells a finished access from one run again by its acknowledge, which comes at least one ``reg_clk`` cycle late after a run again at the bench's clocks. It starts at the core side's start edge, because a reset before that edge holds the request, which then runs after the release without the flip and can still be acknowledged at the usual latency. In the injection write every point from the start edge is finished, so the case of an abandoned injection write that is acknowledged late is not reached. The bench counts acknowledges, but on the design before the repair the second run never gave one, so the fault showed only in the data read back (10 of 28 flow-write points and 11 of 16 injection-write points). Only the 0.8 ns grid at one clock phase a point and the bench's clock ratio were run.
 
 The twelve runs took 41.3 s together in the bench check of the bank's sign-off run below and 37.6 s in the top's (``signoff run signoff/cqm_top.toml --only lock,design,bench -j 2``), both while other work kept a load of about 20 on the machine's 15 cores; the bank's check passed with a note that the runs took over 40 s. Run in turn under that load, two passes each, the bench before the held levels and the present next-group rounds took 41.0 s a pass and the present bench 41.0 s: the held levels add 0.9 s to ``test=input_drain``, and the next-group rounds, which no longer wait for each round's messages, save 0.7 s in ``test=hot``. In the release 1.0 run, with less work beside it, the twelve runs took 32.5 s in the bank's ``--record`` run and 24.4 s in its ``--release`` run, and 23.4 s and 24.3 s at the top (``rtl_simulation_s`` in each report), and no check noted the 40 s limit (runs/release.rst). The bench also tests each bank where it stands, so it serves as the bank's bench (``designs/cqm_bank.json``, instance ``dut.u_bank0``).
 

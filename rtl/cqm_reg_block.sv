@@ -50,8 +50,10 @@ module cqm_reg_block (
     .sync_out (request_synced)
   );
 
-  // a level still high after done fell is a new request
-  assign start = request_synced && !busy && !done;
+  // A level still high after done fell is a new request. A finished access keeps done
+  // through a core reset while its level is high, so that it is not run again, and
+  // nothing starts in reset, so the fields and read data sampled in reg_clk hold still.
+  assign start = rst_n && request_synced && !busy && !done;
 
   // address decode
   assign space       = access_addr[15:14];
@@ -102,7 +104,7 @@ module cqm_reg_block (
     if (!rst_n) begin
       busy      <= 1'b0;
       dropped   <= 1'b0;
-      done      <= 1'b0;
+      done      <= done && request_synced;
       pending   <= 8'd0;
       cfg_valid <= 8'd0;
       injection <= 14'd0;

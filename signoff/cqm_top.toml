@@ -81,7 +81,7 @@ reason = "request level of the register port, held until done is seen, into a tw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_block.done*"]
-reason = "done level of the core side, held until the request level falls, into a two-stage synchronizer in reg_clk"
+reason = "done level of the core side, held until the request level falls, through a core reset too, into a two-stage synchronizer in reg_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -91,7 +91,7 @@ reason = "address, direction and data captured with the request and held while i
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.read_data*"]
-reason = "read data loaded no later than done rises and held until the next access; reg_rdata takes it once the synchronized done is high"
+reason = "read data loaded no later than done rises and held until the next access, through a core reset too, since no access starts in reset; reg_rdata takes it once the synchronized done is high"
 
 [[crossing]]
 scheme = "reset"

@@ -366,6 +366,16 @@ module cqm_top_tb;
     end
   end
 
+  // acknowledges by rising edge
+  int unsigned ack_rises = 0;
+  logic        ack_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_ack === 1'b1 && ack_before !== 1'b1)
+      ack_rises++;
+    ack_before = reg_ack;
+  end
+
   // after the acknowledge the inputs point at the decoy entry with fresh data,
   // which the port must never write
   task automatic park_register_inputs();
@@ -2141,6 +2151,143 @@ module cqm_top_tb;
     core_reset(low_ns);
   endtask
 
+  // latency is measured from the reg_clk edge that takes the request, two edges after
+  // reg_req rises, and a core reset pulse can be placed at a set time after that edge
+  task automatic timed_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                              input real reset_at_ns, output bit [31:0] rdata,
+                              output real latency_ns);
+    bit      acked;
+    realtime taken;
+    realtime acknowledged;
+
+    fork
+      reg_access(write, address, data, rdata, acked);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(posedge reg_clk);
+        taken = $realtime;
+        if (reset_at_ns >= 0.0) begin
+          #(reset_at_ns);
+          core_reset(2.0 * period_ns);
+        end
+      end
+      begin
+        wait (reg_req === 1'b1);
+        wait (reg_ack === 1'b1);
+        acknowledged = $realtime;
+      end
+    join
+    if (!acked)
+      fail($sformatf("%s of %h not acknowledged", write ? "write" : "read", address));
+    latency_ns = acknowledged - taken;
+  endtask
+
+  // within half a register cycle of the usual latency the access had finished before
+  // the reset; a later acknowledge means that it was run again after the release
+  function automatic bit acknowledged_as_usual(real latency_ns, real usual_ns);
+    return latency_ns < usual_ns + 2.5;
+  endfunction
+
+  task automatic sweep_flow_write(flow_id_t flow, port_id_t port, real usual_ns, real start_ns,
+                                  real step_ns, ref int points, ref int finished, ref int wrong);
+    pending_key_t pending [$];
+    bit [31:0]    value;
+    bit [31:0]    flips;
+    bit [31:0]    rdata;
+    bit [31:0]    expected;
+    real          at_ns;
+    real          latency_ns;
+    int unsigned  acks;
+    bit           as_usual;
+    bit           known;
+    string        error;
+
+    for (int k = 0; start_ns + k * step_ns < usual_ns; k++) begin
+      at_ns = start_ns + k * step_ns;
+      flips = inject_word(k % FLOW_CW_BITS, -1);
+      reg_write(control_address(), flips);
+
+      value = {6'd0, flow_entry(port, next_offset, k % 16, k % 16)};
+      next_offset++;
+      prepare_write(flow_address(flow), value, pending);
+      acks = ack_rises;
+      timed_access(1'b1, flow_address(flow), value, at_ns, rdata, latency_ns);
+      wait_cycles(20);
+      acks = ack_rises - acks;
+
+      // the reset cleared the model's injection register, which the write had used
+      // only if it finished first
+      as_usual = acknowledged_as_usual(latency_ns, usual_ns);
+      tables.inject = as_usual ? flips[14:0] : '0;
+      commit_write(flow_address(flow), value, pending);
+      pending.delete();
+      expected = tables.register_read(flow_address(flow), known);
+      reg_read_value(flow_address(flow), rdata);
+
+      error = "";
+      if (acks != 1)
+        error = $sformatf("%0d acknowledges", acks);
+      else if (latency_ns < usual_ns - 2.5)
+        error = "acknowledged early";
+      else if (rdata !== expected)
+        error = $sformatf("flow %h reads %h, expected %h", flow, rdata, expected);
+      if (error != "") begin
+        $display("core reset sweep: flow write, reset %.1f ns after the request was taken, acknowledged after %.1f ns: %s",
+                 at_ns, latency_ns, error);
+        wrong++;
+      end
+      points++;
+      finished += as_usual;
+    end
+  endtask
+
+  task automatic sweep_injection_write(real usual_ns, real start_ns, real step_ns,
+                                       ref int points, ref int finished, ref int wrong);
+    bit [31:0]   value;
+    bit [31:0]   rdata;
+    bit [31:0]   expected;
+    real         at_ns;
+    real         latency_ns;
+    int unsigned acks;
+    bit          as_usual;
+    bit          known;
+    string       error;
+
+    for (int k = 0; start_ns + k * step_ns < usual_ns; k++) begin
+      at_ns = start_ns + k * step_ns;
+      value = inject_word(k % FLOW_CW_BITS, (k * 7 + 3) % PORT_CW_BITS);
+      acks = ack_rises;
+      timed_access(1'b1, control_address(), value, at_ns, rdata, latency_ns);
+      wait_cycles(20);
+      acks = ack_rises - acks;
+
+      as_usual = acknowledged_as_usual(latency_ns, usual_ns);
+      if (!as_usual)
+        tables.register_write(control_address(), value);
+      expected = tables.register_read(control_address(), known);
+      reg_read_value(control_address(), rdata);
+
+      error = "";
+      if (acks != 1)
+        error = $sformatf("%0d acknowledges", acks);
+      else if (latency_ns < usual_ns - 2.5)
+        error = "acknowledged early";
+      else if (rdata !== expected)
+        error = $sformatf("injection register reads %h, expected %h", rdata, expected);
+      if (error != "") begin
+        $display("core reset sweep: injection write, reset %.1f ns after the request was taken, acknowledged after %.1f ns: %s",
+                 at_ns, latency_ns, error);
+        wrong++;
+      end
+      points++;
+      finished += as_usual;
+
+      // clear the register so that no later write is flipped
+      if (rdata != 0 || expected != 0)
+        reg_write(control_address(), '0);
+    end
+  endtask
+
   task automatic test_reset_core();
     port_id_t ports [$];
     flow_id_t pool [$];
@@ -2151,6 +2298,16 @@ module cqm_top_tb;
     real      lengths [4];
     int       hot_bank;
     bit       access_done;
+    flow_id_t swept;
+    bit [31:0] rdata;
+    real      flow_usual_ns;
+    real      injection_usual_ns;
+    int       flow_points;
+    int       flow_finished;
+    int       flow_wrong;
+    int       injection_points;
+    int       injection_finished;
+    int       injection_wrong;
 
     hot_bank = 4;
     ports = '{10'h099, 10'h2aa};
@@ -2242,6 +2399,45 @@ module cqm_top_tb;
       join
       reg_read(flow_address(target));
     end
+
+    // usual latencies of an injection write and of a flow write with its flip
+    swept = flow_of(6, 3, 230, 1);
+    add_flow(swept, ports[0]);
+    timed_access(1'b1, control_address(), inject_word(5, -1), -1.0, rdata, injection_usual_ns);
+    tables.register_write(control_address(), inject_word(5, -1));
+    value = {6'd0, flow_entry(ports[1], next_offset, 3, 9)};
+    next_offset++;
+    begin
+      pending_key_t pending [$];
+      prepare_write(flow_address(swept), value, pending);
+      timed_access(1'b1, flow_address(swept), value, -1.0, rdata, flow_usual_ns);
+      commit_write(flow_address(swept), value, pending);
+    end
+    reg_read(flow_address(swept));
+    reg_read(control_address());
+
+    // a two-cycle core reset swept across each write: one that had finished is not run
+    // again, one that was abandoned runs after the release without the flip
+    flow_points = 0;
+    flow_finished = 0;
+    flow_wrong = 0;
+    injection_points = 0;
+    injection_finished = 0;
+    injection_wrong = 0;
+    // the sweep begins at the core's start edge, three clk edges after the request is
+    // taken; a reset before it holds the request, which then runs without the flip
+    // and can still be acknowledged at the usual latency
+    sweep_flow_write(swept, ports[0], flow_usual_ns, 3.0 * period_ns, 0.8, flow_points,
+                     flow_finished, flow_wrong);
+    sweep_injection_write(injection_usual_ns, 3.0 * period_ns, 0.8, injection_points,
+                          injection_finished, injection_wrong);
+    $display("core reset sweep: flow write %0d points (%0d as usual, %0d late, usual %.1f ns), injection write %0d points (%0d as usual, %0d late, usual %.1f ns)",
+             flow_points, flow_finished, flow_points - flow_finished, flow_usual_ns,
+             injection_points, injection_finished, injection_points - injection_finished,
+             injection_usual_ns);
+    if (flow_wrong != 0 || injection_wrong != 0)
+      fail($sformatf("core reset sweep: %0d of %0d flow-write points and %0d of %0d injection-write points wrong",
+                     flow_wrong, flow_points, injection_wrong, injection_points));
 
     // traffic again after all of that
     fill_random(8'hff, pool, 40, 0, 3);

@@ -8,6 +8,8 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 
 ## Release
 
+The register block no longer runs a finished access again after a short core reset, and `scan_en` is timed in the shift mode at both levels (Kokand-CQM specification, Register block and Resets). Both change the laid-out design, and a build and sign-off of both levels with them is under way; until it lands, the release 1.1 figures below are of the design before these changes.
+
 Release 1.1 is commit 5bbc26d. It places the block a second time, in MY, for the second scheduler core, from the hand-off alone. Both levels are signed off under the release bars. `make signoff` ran from a clean clone of that commit, with an empty build folder, and finished all 18 of its steps in 5 hours 31 minutes (runs/release.rst, Release 1.1):
 
 - `--record`: `SIGNOFF PASS cqm_bank: 27 passed` and `SIGNOFF PASS cqm_top: 28 passed`.
