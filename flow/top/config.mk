@@ -97,7 +97,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_root.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_pin_guide.tcl
+# the repairs after global routing are the project's (flow/top/grt_repair.tcl), which also
+# guides the clk pin's net
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 
 # eco on the routed top: the margins cover the estimated parasitics of the nets that the
 # eco makes, since every other net keeps its extracted parasitics
