@@ -435,5 +435,38 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 0
      - 5,537
      - cqm_top_route.rst
+   * - cqm_bank
+     - rebuilt for bb7ce6c, layout equal to release 1.1's; ``--record`` and ``--release`` with ``scan_en`` timed in the shift mode: SIGNOFF PASS
+     - bb7ce6c
+     - sign-off
+     - +9.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,090
+     - release.rst
+   * - cqm_top
+     - run 12, register-block repair: the stock global-route stage stopped on one M4 overflow after its slew repair
+     - bb7ce6c
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - cqm_top_route.rst
+   * - cqm_top
+     - run 12 with the project's repairs after global routing and a whole route after them
+     - cd8e7f0
+     - global route
+     - +5.3
+     - 0
+     - +6.1
+     - 0
+     - 
+     - 
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

@@ -1,7 +1,7 @@
 Kokand-CQM releases
 ===================
 
-Release 1.1 is commit 5bbc26d, and release 1.0 is commit 97350c0. Each was built and judged by ``make signoff`` (``scripts/signoff_steps.sh``) in a fresh clone with an empty ``build/``. Release 1.1 is recorded in its own section at the end, after the two builds of release 1.1 candidates that did not pass.
+Release 1.1 is commit 5bbc26d, and release 1.0 is commit 97350c0. Each was built and judged by ``make signoff`` (``scripts/signoff_steps.sh``) in a fresh clone with an empty ``build/``. Release 1.1 is recorded in its own section after the two builds of release 1.1 candidates that did not pass, and the build of a later commit, bb7ce6c, follows it.
 
 Release 1.0
 -----------
@@ -320,3 +320,35 @@ Hand-off and chip trial
 ``make handoff handoff-bad`` wrote the hand-off with the top's abstract, Liberty models at SS, TT and FF, bump sites and self-contained SDC files, read each back in an OpenROAD session with only the kit and the hand-off, and failed on each spoilt input as it must (runs/handoff.rst, Release 1.1). ``make chip-trial chip-trial-bad`` placed both cores, R0 and MY, from that hand-off: all 570 signal pins of each on the chip's tracks, 209 chip bumps over each on M9 straps of their own nets at exactly the sites that the top's drop analysis used, and no overlap; each spoilt case failed (runs/chip_trial.rst, Release 1.1). The clone's runs/signoff.csv, which the top's ``--record`` run rewrote with the five figures that moved (setup, hold, power, cell area, wire length), is committed as release 1.1's record.
 
 In both levels' runs the ``lock`` check had no locked copy to compare beside the clone, as in every clean-clone run; CI judges it. drc ran on the command's sample of windows, 36 of the bank's 165 and 363 of the top's 1,815; no other seed was drawn for release 1.1.
+
+Build of bb7ce6c
+----------------
+
+Commit bb7ce6c changes the laid-out design in two ways: the register block keeps done through a core reset, so that a finished access is not run again, and the shift mode of both levels leaves ``scan_en`` free, so that its tree is timed. It is not a release. Both levels are built and signed off again for it, one step at a time in the working build folder, on 26 December 2026, on a 15-core machine whose cache was empty and which ran every step about twice as slowly as the machine of release 1.1. This section records how far that went.
+
+Bank
+~~~~
+
+``make bank-final`` at 8 threads ran from 00:13 UTC, from the files of eab40b8; the bank's RTL, ``flow/bank`` and the constraints that its flow reads are the same in bb7ce6c, where ``constraints/cqm_bank.func.sdc`` changed only in a comment. It took 97 minutes, 3,368 s of them in detailed routing. The flow's own hash of each stage's database equals release 1.1's (``5_2_route`` 986913c37ed5bcbc0046, ``6_1_fill`` d037617f4b4fb23106a4), so the bank's layout is release 1.1's. ``make bank-views`` took 176 s.
+
+The sign-off ran on bb7ce6c's files at ``-j 3``, beside the top's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``signoff run signoff/cqm_bank.toml --record -j 3``
+     - ``SIGNOFF PASS cqm_bank: 28 passed``
+     - 2,855 s
+   * - ``signoff run signoff/cqm_bank.toml --release -j 3``
+     - ``SIGNOFF PASS cqm_bank: 29 passed`` (``record`` 26 of 26)
+     - 2,891 s
+
+Every figure equals release 1.1's (setup +9.339 ps at SS, hold +7.456 ps at FF, 36.388 mW, 213,330 um of wire), except two that the shift mode moves. The timed endpoints rose from 9,596 to 11,744, the scan and clock-gate enables that ``scan_en`` now reaches, and the exceptions fell from 2 to 1, the shift mode's case analysis being gone. In the shift mode the worst setup path is ``scan_en`` to the clock gate ``u_input.g_queue[2].g_row[9].u_gate.u_icg/SE``, +3.354 ns at SS and +3.570 ns at FF; the shift mode's worst hold is still a scan hop (+7.456 ps at FF). The worst hold of a path from ``scan_en``, read in an OpenROAD session on the same database and parasitics with the shift constraints (not a sign-off figure), is +10.1 ps at FF, into ``u_lookup.msg_data[5]``'s SE pin. The mutant draw left survivors 20 and 96, as before.
+
+Top
+~~~
+
+The top's flow stages ran at 14 threads from 01:54 UTC, after a synthesis of bb7ce6c's RTL and constraints. Placement and the tree passed, and the global-route stage stopped on one M4 overflow that its repairs left. The cause and the fix (cd8e7f0) are in the cqm_top route record (Run 12). With the fix, global routing ended with no overflow, setup +5.3 ps and hold +6.1 ps. The shift mode's ``scan_en`` paths, read on the placed top after the tree with placement parasitics and the shift constraints in an OpenROAD session (not a sign-off figure), had setup slack above 4.6 ns and hold slack of +245.9 ps at SS and +131.4 ps at FF, the worst into ``g_bank[4].u_message_s13``'s SE pins; the ``reg_clk`` chain's enables had +301.5 ps of hold at FF.

@@ -8,7 +8,12 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 
 ## Release
 
-The register block no longer runs a finished access again after a short core reset, and `scan_en` is timed in the shift mode at both levels (Kokand-CQM specification, Register block and Resets). Both change the laid-out design, and a build and sign-off of both levels with them is under way; until it lands, the release 1.1 figures below are of the design before these changes.
+Since release 1.1 the register block no longer runs a finished access again after a short core reset, and the shift mode of both levels times `scan_en` (Kokand-CQM specification, Register block and Resets; commit bb7ce6c). Both change the laid-out design, and the design is not signed off with them yet (runs/release.rst, Build of bb7ce6c):
+
+- The bank was rebuilt, to the same layout as release 1.1, and signed off under the new shift mode: `SIGNOFF PASS cqm_bank: 28 passed` (`--record`) and `SIGNOFF PASS cqm_bank: 29 passed` (`--release`). `scan_en` meets +3.354 ns of setup slack at SS.
+- The top was built through global routing (top run 12). The stock global-route stage stopped on one overflow left by its slew repair, and the project's own repair step (cd8e7f0) routed it with no overflow, setup +5.3 ps and hold +6.1 ps. Its detailed routing, ECO stage, sign-off and the flat timing have not been run.
+
+The release 1.1 figures of the top in the table below are therefore of the design before these changes.
 
 Release 1.1 is commit 5bbc26d. It places the block a second time, in MY, for the second scheduler core, from the hand-off alone. Both levels are signed off under the release bars. `make signoff` ran from a clean clone of that commit, with an empty build folder, and finished all 18 of its steps in 5 hours 31 minutes (runs/release.rst, Release 1.1):
 
@@ -29,7 +34,7 @@ Release 1.0 is commit 97350c0, signed off for one core in R0 (`SIGNOFF PASS cqm_
 
 signoff/pending is empty. What remains open is listed below.
 
-The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the bank's outline, which the bank's limits now carry as a goal. A later RTL change needs a reason from a report, a review or a failing test (Kokand-CQM specification).
+The RTL was frozen at commit 30e13a2, with the bank's outline, which the bank's limits now carry as a goal. A later RTL change needs a reason from a report, a review or a failing test (Kokand-CQM specification). The one since is the register block's in bb7ce6c, for the core-reset case that `test=reset_core` now sweeps.
 
 ## Targets and results
 
@@ -39,7 +44,7 @@ The RTL is frozen at commit 30e13a2 (its RTL last changed in 3cdadf0), with the 
 | Throughput, spread over banks | 8.0 credits per cycle | 8.0 | as above |
 | Throughput, one hot bank | 4.0 credits per cycle | 4.0 | as above |
 | Core clock, bank routed | 941 ps | setup +9.339 ps at SS, hold +7.456 ps at FF, extracted parasitics | release 1.1 (5bbc26d), bank `--release`; equal to release 1.0 and bank route run 8 |
-| Core clock, top routed | 941 ps | setup +17.358 ps at SS, hold +4.973 ps at FF, every mode at SS, TT and FF; clock slew 31.9 ps at TT against 60 | release 1.1 (5bbc26d), top `--release`, top run 11 (release 1.0: +58.386 and +4.513 ps) |
+| Core clock, top routed | 941 ps | setup +17.358 ps at SS, hold +4.973 ps at FF, every mode at SS, TT and FF; clock slew 31.9 ps at TT against 60 | release 1.1 (5bbc26d), top `--release`, top run 11 (release 1.0: +58.386 and +4.513 ps); not yet run for bb7ce6c |
 | Bank outline | 14,580 to 14,600 um2, fixed at RTL freeze | 14,590 um2 (100.44 by 145.26 um) | sign-off goal `die_area_um2`, release 1.1 (5bbc26d) |
 | Bank utilization | 52% at the routed stage | 52.03% of the 14,392 um2 core (cells, taps and macros) | `make bank-check-routed`, release 1.1 (5bbc26d) |
 | Cells per bank | about 22,000 | 21,746 after synthesis | sign-off `synth_cells`, release 1.1 (5bbc26d) |
@@ -58,6 +63,8 @@ The SRAMs have a typical-only timing view, which every corner reads with a 10% d
 
 These are listed with their reasons in doc/verification.rst, doc/integration.rst and the run records.
 
+- The top has not been routed in detail, repaired by its ECO stage or signed off with the register-block repair and the shift mode's `scan_en` (bb7ce6c) and the global-route step of cd8e7f0, and the flat timing, hand-off and chip trial have not been run on it. The bank is signed off with them.
+- The core-reset sweep of `test=reset_core` starts at the core side's start edge and never reaches an injection-register write that is abandoned and acknowledged late (doc/verification.rst, Runs).
 - The sign-off's drc checks the command's sample of windows (36 of the bank's 165, 363 of the top's 1,815). Eight more seeds at the bank and two at the top also passed on release 1.0's databases (none was drawn for release 1.1), but the draws overlap and the command does not say which windows each took, so windows that no draw took have not been run through the deck (runs/release.rst, Seeds of the drc sample).
 - The bank's survivor 96 is proved by `make formal-coalesce-entry` in two parts, the coalescing buffer at its 46 entries and the lookup, for copies that power up in the same state. The step from the two parts to the bank's ports is argued in the harness, not checked on one model of the bank (doc/verification.rst, Mutants).
 - The ECO stage's buffering branch routes the whole top again (80 minutes in release 1.1's build, for one slew buffer), because the incremental router stopped on untouched pins; why the router reads back spacing violations that the route did not report was not found.
