@@ -351,4 +351,4 @@ Every figure equals release 1.1's (setup +9.339 ps at SS, hold +7.456 ps at FF, 
 Top
 ~~~
 
-The top's flow stages ran at 14 threads from 01:54 UTC, after a synthesis of bb7ce6c's RTL and constraints. Placement and the tree passed, and the global-route stage stopped on one M4 overflow that its repairs left. The cause and the fix (cd8e7f0) are in the cqm_top route record (Run 12). With the fix, global routing ended with no overflow, setup +5.3 ps and hold +6.1 ps. The shift mode's ``scan_en`` paths, read on the placed top after the tree with placement parasitics and the shift constraints in an OpenROAD session (not a sign-off figure), had setup slack above 4.6 ns and hold slack of +245.9 ps at SS and +131.4 ps at FF, the worst into ``g_bank[4].u_message_s13``'s SE pins; the ``reg_clk`` chain's enables had +301.5 ps of hold at FF.
+The top's flow stages ran at 14 threads from 01:54 UTC, after a synthesis of bb7ce6c's RTL and constraints. Placement and the tree passed, and the global-route stage stopped on one M4 overflow that its repairs left. The cause and the fix (cd8e7f0) are in the cqm_top route record (Run 12). With the fix, global routing ended with no overflow, setup +5.3 ps and hold +6.1 ps. The shift mode's ``scan_en`` paths, read on the placed top after the tree with placement parasitics and the shift constraints in an OpenROAD session (not a sign-off figure), had setup slack above 4.6 ns and hold slack of +245.9 ps at SS and +131.4 ps at FF, the worst into ``g_bank[4].u_message_s13``'s SE pins; the ``reg_clk`` chain's enables had +301.5 ps of hold at FF. Detailed routing ran from 03:38 UTC and was stopped with the session at 05:45 UTC in its fourth pass (2146 violations after the third). The top's final report, ECO stage and sign-off, the flat timing, the other own checks, the hand-off and the chip trial have not been run for bb7ce6c.

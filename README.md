@@ -11,7 +11,7 @@ The eight banks stand above and below the spine, which holds the ingress, the co
 Since release 1.1 the register block no longer runs a finished access again after a short core reset, and the shift mode of both levels times `scan_en` (Kokand-CQM specification, Register block and Resets; commit bb7ce6c). Both change the laid-out design, and the design is not signed off with them yet (runs/release.rst, Build of bb7ce6c):
 
 - The bank was rebuilt, to the same layout as release 1.1, and signed off under the new shift mode: `SIGNOFF PASS cqm_bank: 28 passed` (`--record`) and `SIGNOFF PASS cqm_bank: 29 passed` (`--release`). `scan_en` meets +3.354 ns of setup slack at SS.
-- The top was built through global routing (top run 12). The stock global-route stage stopped on one overflow left by its slew repair, and the project's own repair step (cd8e7f0) routed it with no overflow, setup +5.3 ps and hold +6.1 ps. Its detailed routing, ECO stage, sign-off and the flat timing have not been run.
+- The top was built through global routing (top run 12). The stock global-route stage stopped on one overflow left by its slew repair, and the project's own repair step (cd8e7f0) routed it with no overflow, setup +5.3 ps and hold +6.1 ps. Its detailed routing was stopped in its fourth pass, and its ECO stage, sign-off and the flat timing have not been run.
 
 The release 1.1 figures of the top in the table below are therefore of the design before these changes.
 
