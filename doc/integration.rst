@@ -3,7 +3,7 @@ Kokand-CQM integration
 
 ``cqm_top`` is the credit-to-queue mapping unit of one scheduler core, an L-shaped block of 545 by 325 um on ASAP7 that holds eight copies of the hardened partition ``cqm_bank``. Its southeast notch, 218 um wide and 146 um tall, belongs to the fabric transmit block. Coordinates are in um from the lower-left corner of the bounding box, with the block in R0.
 
-Figures come from the clean ``make signoff`` runs of release 1.1 (commit 5bbc26d, top run 11) and of release 1.0 (commit 97350c0, top run 8 and bank route run 8), Kokand-CQM releases. The bank is the same database in both. The top of release 1.1 differs from release 1.0's by the pins of the notch's north edge, the M9 straps and the bump sites (commit e8f97d2), the egress channel's M3 adjustment (ff70e2f) and the grid trim at bank 7 (5944b08). The pins, bump sites and grid, the static drop, the clock tree stage and the clock insertion delays are release 1.1's. Where a figure says "release run", it is release 1.0's; release 1.1's run repeated the bank's figures and the channels to the digit and passed the scan shift check on the same 37 chains, and the top's M7 wire length (Layers) was not measured again on release 1.1. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
+Figures come from the clean ``make signoff`` runs of release 1.1 (commit 5bbc26d, top run 11) and of release 1.0 (commit 97350c0, top run 8 and bank route run 8), Kokand-CQM releases. The bank is the same database in both. The top of release 1.1 differs from release 1.0's by the pins of the notch's north edge, the M9 straps and the bump sites (commit e8f97d2), the egress channel's M3 adjustment (ff70e2f) and the grid trim at bank 7 (5944b08). The pins, bump sites and grid are release 1.1's, and so is the top of the build of commit cd8e7f0 (top run 12; Kokand-CQM releases, Build of bb7ce6c), which changes the register block, the shift mode's constraints and the top's global-route stage, and is signed off at both levels but not released. The static drop and the clock insertion delays are that build's; the clock tree stage gives both. Where a figure says "release run", it is release 1.0's; release 1.1's run repeated the bank's figures and the channels to the digit and passed the scan shift check on the same 37 chains, and the top's M7 wire length (Layers) was not measured again on release 1.1. Figures that rest on an abstract or on typical-only SRAM models are estimates and are marked so.
 
 Outline
 -------
@@ -339,9 +339,9 @@ A full site joins its strap at 8 points. The VDD row at y = 324.0 lies half off 
 
 With a strap of each rail every 10.8 um on M9, no point of a bank's M6 supply straps is more than 5.4 um from a via stack of its rail. The M9 straps reach the banks' M6 straps through stacked vias of three columns of cuts, and the top's M5 straps reach M8 through stacks of four rows. Both limits keep the via landing pads on M6 and M7 within the 640 nm width of the rules, and every supply via array has a cut pitch of 0.114 um, which the deck's V6 and V8 spacing needs. Where an M9 strap reaches over a bank's side by less than a cut, as at bank 7's west side (0.024 um), pdngen still puts a column of V8 cuts in the sliver, which would stick out of the strap; ``flow/top/pdn_trim.tcl`` removes them after pdngen, and the bank's M8 straps there reach M9 through the other straps that cross the bank. Over each bank, M8 straps of the bank's own grid join every M9 strap in the gaps between the bank's M6 supply pairs, so that the stacks pass between them. Without them each M9 strap over a bank reached the rest of the grid only through the bank's M6, and the bump columns over the channels fed nothing (top run 5b). The gaps lie differently in R0 and MX, so each orientation has a grid of its own. The egress channel has a strap pair of its own at its middle, and its lowest row is left out, because that row's rail would lie on the die edge, where the grid gets no via.
 
-The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are release 1.1's, from the sign-off's ``ir`` check in the ``--record`` run of its ``make signoff`` (commit 5bbc26d, top run 11, cqm_top route record), on the final database after the ECO stage. The candidate build of be0e589 (top run 10) read the same figures to the digit. A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
+The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the top (Kokand-CQM specification, Targets). Each level is checked by its sign-off from its own sources, and ``make ir-sum`` adds the two per rail. On release 1.0's sites the top dropped 1.668% on VDD and 1.332% on VSS, and both levels 2.013% and 1.840%. The figures below are of the build of cd8e7f0 (top run 12, cqm_top route record), from the sign-off's ``ir`` check in the ``--record`` run of each level, on the final databases after the ECO stage; the bank's equal release 1.1's, whose top dropped 1.547% on VDD and 1.116% on VSS (1.891% and 1.624% with the bank). A second core in MY is fed at the same sites in its own frame (Second scheduler core), so these figures hold for it too.
 
-.. list-table:: Static drop, release 1.1 (5bbc26d, final databases; estimates, see below)
+.. list-table:: Static drop, build of cd8e7f0 (final databases; estimates, see below)
    :header-rows: 1
 
    * - Level
@@ -356,13 +356,13 @@ The static drop budget of 3% a rail is split as 1% inside a bank and 2% at the t
      - 1%
    * - ``cqm_top`` sign-off
      - the M9 bump sites above
-     - 1.547% (10.8 mV at a leaf clock buffer in the spine, x = 254.6)
-     - 1.116% (7.81 mV at a leaf clock buffer in the spine, x = 244.5)
+     - 1.629% (11.4 mV at a leaf clock buffer in the spine, x = 190.1)
+     - 1.443% (10.1 mV at ``clkbuf_0_clk_root_regs``, the register tree's level-0 buffer in the spine, x = 267.1)
      - 2%
    * - Both levels, ``scripts/ir_sum.py``
      - 
-     - 1.891%
-     - 1.624%
+     - 1.973%
+     - 1.951%
      - 3%
 
 Both drops are estimates. The bank's analysis draws each SRAM at the power that the bank's limits give it for the drop (1.1 mW for a flow-table macro and 0.7 mW for a port-table macro, at one read per cycle) in place of a current from an SRAM model, and the top's analysis draws each bank's power at one node of the bank's supply pins (record "cqm_top against the bank's own views", Run 5). The sum adds the worst node of each level wherever it lies, so it bounds the drop at any flip-flop of a bank.
@@ -388,16 +388,16 @@ Clocks, resets and scan
 
 The ``clk`` pin's wire crosses bank 5 on M7 to a root buffer (BUFx24, SLVT) at the middle of the spine, at (272.5, 162.4). Its global route is replaced by one M7 column (``flow/top/clock_pin_guide.tcl``), because the global router otherwise takes it along the north edge and down a channel on M5. The tree builder grows the register tree from the root buffer, with BUFx12 SLVT buffers. Each bank's clock pin has a chain of its own from the root buffer: four BUFx12 stages at equal steps along the spine and across to the pin, the last just outside the bank's pin edge (``flow/top/clock_root.tcl``, ``flow/top/clock_trunk.tcl``). A leaf buffer whose farthest flip-flop lies more than 50 um away (``CTS_LEAF_REACH_UM``) is split in two at the middle of its sinks (``flow/top/leaf_split.tcl``). Release 1.0's tree needed no split, nor did top run 8's (46.1 um); release 1.1's was split 7 times.
 
-A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. In release 1.1 (top run 11, as in the candidate top run 10) the target was 342.7 ps, the pins arrived at 334.1 to 349.1 ps, banks 1, 4 and 6 took one delay buffer and banks 2 and 5 two, and 7 leaves were split, the farthest having reached 100.0 um before its split (flow log ``4_1_cts.log``). ``reg_clk`` has its own small tree from its pin.
+A bank's flip-flops and SRAMs are clocked later than its pin by the clock tree path of its timing view, 142.4 to 186.6 ps at SS and 96.2 to 130.9 ps at FF (rise, release run's views). The chains are balanced so that a bank's pin leads the mean arrival at the top's clk registers by the middle of the SS range, 164.5 ps. A bank that arrives early gets buffers in series before its pin, and the register tree would be delayed at its root if the banks arrived late on average. At the clock tree stage of the release run, with placement parasitics, the target was 321.2 ps, the pins arrived at 316.3 to 360.3 ps, and banks 2 and 5 took one delay buffer each. In release 1.1 (top run 11, as in the candidate top run 10) the target was 342.7 ps, the pins arrived at 334.1 to 349.1 ps, banks 1, 4 and 6 took one delay buffer and banks 2 and 5 two, and 7 leaves were split, the farthest having reached 100.0 um before its split (flow log ``4_1_cts.log``). In the build of cd8e7f0 (top run 12) the target was 339.5 ps, the pins arrived at 334.0 to 348.9 ps, the same banks took the same delay buffers, and one leaf was split, at 57.8 um. ``reg_clk`` has its own small tree from its pin.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of the port's clock at the block's port registers (Port budgets), so the chip's clock tree must clock the leaf partition and the transmit block at the mean arrival at those registers in the table below, and the register requester at that of ``reg_clk``, rather than at the pins.
 
-``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are release 1.1's (commit 5bbc26d, top run 11, cqm_top route record), measured by the ``insertion_delay`` step of its ``make signoff`` on the final database after the ECO stage, whose one buffer lies on a data net. The candidate build of be0e589 (top run 10) read the same figures. Without the derate the late mean over its 411 clk port registers at SS is 439.5 ps (run 9: 439.6 ps). On release 1.0's database, measured in a scratch session the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the sign-off's clocks check passed on release 1.1 with the mean arrival of the port registers that its run computed. Release 1.1's tree arrives about 35 ps later than release 1.0's at the top's registers (late mean of every clk register at SS 459.3 ps, against 424.4 ps; run 9 457.6 ps), and the chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
+``make insertion-delay`` (``scripts/insertion_delay.tcl``) measures the figures on the final top database with its extracted parasitics and the bank's slow and fast Liberty views. OpenROAD 26Q2 reads them at 2 threads, one session a corner, with both clocks propagated, ``scan_en`` at 0 and the 5% derate of the functional constraints (early 0.95, late 1.05), and reports ``report_clock_latency`` and the early and late rise arrival of every clock pin (``arrival_min_rise``, ``arrival_max_rise``). Port registers are the first registers behind an input port and the last before an output port, found through the buffers and gates in between. The output groups include the three reset stages that gate ``crd_ready`` and ``msg_valid``. The tables are of the build of cd8e7f0 (top run 12, cqm_top route record; Kokand-CQM releases, Build of bb7ce6c), measured by ``make insertion-delay`` on the final database after the ECO stage, whose 11 threshold-voltage swaps lie on data paths. Without the derate the late mean over its 411 clk port registers at SS is 432.9 ps (release 1.1: 439.5 ps; run 9: 439.6 ps). On release 1.0's database, measured in a scratch session the same way, it was 397.6 ps, against the 398.1 ps that the sign-off's clocks check took as the mean arrival of its port registers; the sign-off's clocks check passed on release 1.1 and on the build of cd8e7f0 with the mean arrival of the port registers that each run computed (417.1 ps at SS for cd8e7f0). Against release 1.1, this build's tree reaches the top's clk registers 15 ps earlier on average (late mean of every clk register at SS 444.1 ps, against 459.3 ps; release 1.0 424.4 ps) and the credit lane input registers 6 ps later (late mean 480.4 ps, against 474.3 ps). The chip must clock the leaf partition and the transmit block to the figures of the build that it takes.
 
-.. list-table:: Clock arrival at the top's registers, min to max (mean), release 1.1 (5bbc26d, top run 11)
+.. list-table:: Clock arrival at the top's registers, min to max (mean), build of cd8e7f0 (top run 12)
    :header-rows: 1
 
    * - Sinks
@@ -408,50 +408,50 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - FF late (ps)
    * - Credit lane input registers (``crd_valid``, ``crd_data``)
      - 136
-     - 407.7 to 423.1 (417.5)
-     - 462.3 to 480.7 (474.3)
-     - 257.4 to 270.8 (266.7)
-     - 290.6 to 306.6 (302.0)
+     - 407.6 to 432.1 (422.6)
+     - 462.6 to 492.5 (480.4)
+     - 260.9 to 282.1 (273.3)
+     - 294.9 to 320.9 (310.0)
    * - ``crd_ready`` registers and reset stages
      - 11
-     - 406.2 to 418.3 (414.0)
-     - 461.0 to 474.8 (469.6)
-     - 257.0 to 268.1 (263.1)
-     - 290.8 to 303.4 (297.4)
+     - 397.5 to 420.8 (410.2)
+     - 451.2 to 477.6 (465.4)
+     - 253.5 to 269.5 (261.6)
+     - 286.9 to 305.0 (295.8)
    * - Egress registers (``msg_valid``, ``msg_data``) and reset stages
      - 267
-     - 390.3 to 419.1 (400.9)
-     - 442.3 to 474.6 (454.7)
-     - 246.7 to 270.8 (254.0)
-     - 278.4 to 305.9 (287.1)
+     - 377.4 to 406.9 (388.0)
+     - 428.4 to 461.3 (440.9)
+     - 238.5 to 258.1 (246.8)
+     - 269.8 to 291.8 (279.5)
    * - Register port inputs (``reg_clk``)
      - 45
-     - 202.7 to 212.5 (208.7)
-     - 228.6 to 240.2 (235.6)
-     - 118.6 to 127.8 (124.3)
-     - 133.4 to 144.3 (140.1)
+     - 192.4 to 198.0 (195.1)
+     - 217.0 to 223.8 (220.3)
+     - 114.2 to 118.6 (116.5)
+     - 128.7 to 133.9 (131.4)
    * - Register port outputs (``reg_clk``)
      - 31
-     - 204.9 to 211.0 (207.6)
-     - 231.3 to 238.2 (234.7)
-     - 120.8 to 126.2 (123.8)
-     - 136.2 to 142.3 (139.6)
+     - 193.7 to 197.1 (195.9)
+     - 218.6 to 223.4 (221.7)
+     - 115.2 to 118.9 (117.5)
+     - 129.8 to 134.6 (132.7)
    * - Every clk register of the top
      - 7,467
-     - 375.1 to 424.3 (404.2)
-     - 425.8 to 481.8 (459.3)
-     - 236.0 to 272.4 (255.8)
-     - 266.9 to 308.1 (289.5)
+     - 363.6 to 432.1 (390.2)
+     - 414.1 to 492.5 (444.1)
+     - 228.2 to 282.1 (247.2)
+     - 258.4 to 320.9 (280.1)
    * - Every reg_clk register of the top
      - 80
-     - 202.7 to 212.5 (208.2)
-     - 228.6 to 240.2 (235.1)
-     - 118.6 to 127.8 (124.0)
-     - 133.4 to 144.3 (139.8)
+     - 192.4 to 198.1 (195.4)
+     - 217.0 to 223.9 (220.8)
+     - 114.2 to 118.9 (116.8)
+     - 128.7 to 134.6 (131.9)
 
 The bank's flip-flops are reached through the view's clock tree path, so their arrival is the pin's arrival plus that path, an estimate that rests on the bank's timing view.
 
-.. list-table:: Clock arrival at the bank pins (release 1.1, top run 11) and at the bank's flip-flops (estimate)
+.. list-table:: Clock arrival at the bank pins (build of cd8e7f0, top run 12) and at the bank's flip-flops (estimate)
    :header-rows: 1
 
    * - Pin
@@ -460,45 +460,45 @@ The bank's flip-flops are reached through the view's clock tree path, so their a
      - Flip-flops, SS late (ps)
      - Flip-flops, FF early (ps)
    * - ``u_bank0/clk``
-     - 269.9, 304.3
-     - 173.4, 195.4
-     - 446.8 to 490.9
-     - 269.5 to 304.3
+     - 284.3, 320.6
+     - 187.7, 211.6
+     - 463.1 to 507.2
+     - 283.8 to 318.6
    * - ``u_bank1/clk``
-     - 257.6, 290.6
-     - 162.0, 182.4
-     - 433.0 to 477.2
-     - 258.1 to 292.9
+     - 252.0, 284.6
+     - 158.3, 178.6
+     - 427.0 to 471.2
+     - 254.5 to 289.3
    * - ``u_bank2/clk``
-     - 247.3, 278.3
-     - 151.8, 170.4
-     - 420.7 to 464.9
-     - 248.0 to 282.8
+     - 246.0, 276.8
+     - 150.8, 169.3
+     - 419.2 to 463.4
+     - 247.0 to 281.8
    * - ``u_bank3/clk``
-     - 263.7, 297.7
-     - 169.5, 191.2
-     - 440.1 to 484.2
-     - 265.6 to 300.4
+     - 264.2, 298.3
+     - 170.3, 192.2
+     - 440.7 to 484.9
+     - 266.4 to 301.2
    * - ``u_bank4/clk``
-     - 255.2, 287.9
-     - 160.2, 180.4
-     - 430.4 to 474.5
-     - 256.3 to 291.1
+     - 255.5, 288.3
+     - 160.1, 180.3
+     - 430.7 to 474.8
+     - 256.2 to 291.0
    * - ``u_bank5/clk``
-     - 245.3, 275.8
-     - 149.6, 167.7
-     - 418.2 to 462.4
-     - 245.7 to 280.5
+     - 244.5, 275.0
+     - 149.2, 167.3
+     - 417.4 to 461.6
+     - 245.4 to 280.2
    * - ``u_bank6/clk``
-     - 250.9, 282.6
-     - 156.1, 175.5
-     - 425.0 to 469.2
-     - 252.3 to 287.1
+     - 244.3, 275.3
+     - 151.6, 170.4
+     - 417.7 to 461.9
+     - 247.7 to 282.5
    * - ``u_bank7/clk``
-     - 247.9, 279.4
-     - 156.4, 176.0
-     - 421.8 to 466.0
-     - 252.6 to 287.4
+     - 241.7, 272.7
+     - 151.9, 171.1
+     - 415.1 to 459.3
+     - 248.1 to 282.9
 
 Banks 0 and 3 arrive latest, as in release 1.0, whose chains to them (236.7 and 236.1 um) took no delay buffer.
 

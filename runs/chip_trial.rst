@@ -72,6 +72,57 @@ The bump file that the trial read is the hand-off's ``power/cqm_top.bumps.toml``
 
 As on the trial hand-off below, the arcs count from the ``clk`` pin and hold the block's insertion delay (late mean 439.5 ps without derate over the 411 clk port registers at SS, ``make insertion-delay`` of the same run), while the budgets count from the mean arrival at the port registers, so outputs look about that much worse than they are. The sign-off's slack check, which times the ports from the mean arrival, passed on this database. Picture: runs/pictures/cqm_chip_trial.png (``make chip-trial-picture`` in the release clone). No chip route to the pins of either core was run.
 
+Build of cd8e7f0
+----------------
+
+On 26 December 2026 ``make chip-trial chip-trial-bad`` ran on the hand-off that ``make handoff`` wrote from the build of cd8e7f0 (Kokand-CQM releases, Build of bb7ce6c), whose two ``--record`` runs are SIGNOFF PASS. The top's outline, pins and bump sites are release 1.1's, and the trial printed the same placement, pin, bump and overlap lines as above (``core_my`` MY at (547.192, 2.160), all 570 signal pins of each core on the chip's tracks, 209 bumps over each on its drop analysis's sites). Each spoilt case failed with the same line as above. The port arcs of the new slow view moved against release 1.1's (``build/chip_trial/port_arcs.log``):
+
+.. list-table:: Port arcs of the slow view of the build of cd8e7f0 (``build/chip_trial/port_arcs.log``)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Budget (ps)
+     - Model arc at SS (ps)
+     - Ports whose arc and budget fit the period, counted from the pin
+   * - credit lanes in
+     - 136
+     - 425
+     - setup -226.8 to -97.5
+     - 136 of 136
+   * - credit lanes out
+     - 8
+     - 425
+     - clock to output 700.0 to 716.0
+     - 0 of 8
+   * - message lanes
+     - 264
+     - 375
+     - clock to output 459.8 to 746.9
+     - 210 of 264
+   * - register port in
+     - 50
+     - 2,000
+     - setup -56.7 to 68.3
+     - 45 of 45
+   * - register port out
+     - 33
+     - 2,000
+     - clock to output 284.6 to 439.3
+     - 30 of 30
+   * - scan in
+     - 37
+     - 100
+     - setup -215.1 to 153.5
+     - 37 of 37
+   * - scan out
+     - 37
+     - 100
+     - clock to output 439.9 to 866.9
+     - 33 of 37
+
+As for release 1.1, the arcs count from the pin and hold the block's insertion delay (late mean 432.9 ps without derate over the 411 clk port registers at SS, ``make insertion-delay`` of the same build), while the budgets count from the mean arrival at the port registers; the sign-off's slack check, which times the ports from the mean arrival, passed on this database. The picture was not made again.
+
 Run on a trial hand-off
 -----------------------
 

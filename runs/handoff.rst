@@ -105,3 +105,12 @@ Release 1.1 views
 
 From commit 499fadc ``make handoff`` also writes the top's abstract (``top_views/cqm_top.lef``), its Liberty model at SS, TT and FF, the bump sites that the top's drop analysis read (``power/cqm_top.bumps.toml``), and SDC files in which each ``at_mean_arrival`` is resolved to its reference pin on the routed database, so that they source nothing outside the hand-off. ``make handoff-read-check`` reads each level's netlist, views, SPEF and SDC in an OpenROAD session with only the kit and the hand-off and fails on any warning. These rules ran on a trial hand-off from top run 9's routed database (chip trial record), where the abstract and the three models were written and passed their checks and the top's func SDC was written; the read check did not run there, and ``make handoff`` and ``handoff-bad`` have not run on a build that passed its sign-off.
 
+Build of cd8e7f0
+----------------
+
+``make handoff handoff-bad`` ran on 26 December 2026 in the working build folder, on the build of cd8e7f0 (Kokand-CQM releases, Build of bb7ce6c), from the databases of that build's two ``--record`` runs, in 2,451 s, spoilt cases included::
+
+    handoff: inputs as judged by build/signoff/cqm_bank and build/signoff/cqm_top, both PASS
+    handoff: 32 files listed in build/handoff/manifest.csv, commit 2c03b421b4d3cfd4f058e803bc8dab9057f762f9-dirty
+
+As in release 1.1, the commit is marked dirty because the top's ``--record`` run had rewritten runs/signoff.csv, and the tree also held the uncommitted edits of the records and documents that describe this build; the hand-off reads none of them. Each spoilt input failed as it must. The flat timing summary in the hand-off repeats the figures of ``make flat-timing`` of the same build (func setup +9.3 ps at SS, hold +5.1 ps at FF; shift setup +308.2 ps at SS, hold +5.1 ps at FF).

@@ -468,5 +468,27 @@ One row for each flow run that decided something. Slack is in ps, setup at SS (0
      - 
      - 
      - cqm_top_route.rst
+   * - cqm_top
+     - run 12, detailed route and final report (flow's extraction)
+     - cd8e7f0
+     - final
+     - +29.3
+     - 0
+     - -3.7
+     - 0
+     - 0
+     - 5,468
+     - cqm_top_route.rst
+   * - cqm_top
+     - run 12 after the ECO stage (11 Vt swaps, no route); ``--record`` and ``--release``: SIGNOFF PASS
+     - cd8e7f0
+     - sign-off
+     - +29.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,468
+     - cqm_top_route.rst
 
 The top's placement runs of ``cqm_top_place.rst`` are timed against a model of the bank made from its port budgets; top run 1 of ``cqm_top_route.rst`` against the routed bank's own views. Bank runs before commit 0aae801 used ``CB_DEPTH`` 32.

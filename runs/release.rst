@@ -1,7 +1,7 @@
 Kokand-CQM releases
 ===================
 
-Release 1.1 is commit 5bbc26d, and release 1.0 is commit 97350c0. Each was built and judged by ``make signoff`` (``scripts/signoff_steps.sh``) in a fresh clone with an empty ``build/``. Release 1.1 is recorded in its own section after the two builds of release 1.1 candidates that did not pass, and the build of a later commit, bb7ce6c, follows it.
+Release 1.1 is commit 5bbc26d, and release 1.0 is commit 97350c0. Each was built and judged by ``make signoff`` (``scripts/signoff_steps.sh``) in a fresh clone with an empty ``build/``. Release 1.1 is recorded in its own section after the two builds of release 1.1 candidates that did not pass, and the build of later commits, bb7ce6c and cd8e7f0, follows it; that build is signed off at both levels, step by step in a working build folder, and is not a release.
 
 Release 1.0
 -----------
@@ -324,7 +324,7 @@ In both levels' runs the ``lock`` check had no locked copy to compare beside the
 Build of bb7ce6c
 ----------------
 
-Commit bb7ce6c changes the laid-out design in two ways: the register block keeps done through a core reset, so that a finished access is not run again, and the shift mode of both levels leaves ``scan_en`` free, so that its tree is timed. It is not a release. Both levels are built and signed off again for it, one step at a time in the working build folder, on 26 December 2026, on a 15-core machine whose cache was empty and which ran every step about twice as slowly as the machine of release 1.1. This section records how far that went.
+Commit bb7ce6c changes the laid-out design in two ways: the register block keeps done through a core reset, so that a finished access is not run again, and the shift mode of both levels leaves ``scan_en`` free, so that its tree is timed. It is not a release. Both levels are built and signed off again for it, one step at a time in the working build folder, on 26 December 2026, on a 15-core machine whose cache was empty at the start and which ran every step about twice as slowly as the machine of release 1.1. The top's global-route stage of cd8e7f0 came out of that build. ``make signoff`` from a fresh clone has not run for either commit, so the build is not a release.
 
 Bank
 ~~~~
@@ -351,4 +351,58 @@ Every figure equals release 1.1's (setup +9.339 ps at SS, hold +7.456 ps at FF, 
 Top
 ~~~
 
-The top's flow stages ran at 14 threads from 01:54 UTC, after a synthesis of bb7ce6c's RTL and constraints. Placement and the tree passed, and the global-route stage stopped on one M4 overflow that its repairs left. The cause and the fix (cd8e7f0) are in the cqm_top route record (Run 12). With the fix, global routing ended with no overflow, setup +5.3 ps and hold +6.1 ps. The shift mode's ``scan_en`` paths, read on the placed top after the tree with placement parasitics and the shift constraints in an OpenROAD session (not a sign-off figure), had setup slack above 4.6 ns and hold slack of +245.9 ps at SS and +131.4 ps at FF, the worst into ``g_bank[4].u_message_s13``'s SE pins; the ``reg_clk`` chain's enables had +301.5 ps of hold at FF. Detailed routing ran from 03:38 UTC and was stopped with the session at 05:45 UTC in its fourth pass (2146 violations after the third). The top's final report, ECO stage and sign-off, the flat timing, the other own checks, the hand-off and the chip trial have not been run for bb7ce6c.
+The top's flow stages ran at 14 threads from 01:54 UTC, after a synthesis of bb7ce6c's RTL and constraints. Placement and the tree passed, and the global-route stage stopped on one M4 overflow that its repairs left. The cause and the fix (cd8e7f0) are in the cqm_top route record (Run 12). With the fix, global routing ended with no overflow, setup +5.3 ps and hold +6.1 ps. The shift mode's ``scan_en`` paths, read on the placed top after the tree with placement parasitics and the shift constraints in an OpenROAD session (not a sign-off figure), had setup slack above 4.6 ns and hold slack of +245.9 ps at SS and +131.4 ps at FF, the worst into ``g_bank[4].u_message_s13``'s SE pins; the ``reg_clk`` chain's enables had +301.5 ps of hold at FF. A first detailed route, from 03:38 UTC, was stopped with its session in the fourth pass.
+
+``make top-route top-final top-eco`` then ran again from the same global-route database, from 06:08 UTC at 14 threads, with nothing beside it, and took 164 minutes (cqm_top route record, Run 12). The detailed route repeated the stopped run's first three passes exactly and ended with no violation after six (16100 2814 2146 103 9 0, 2 h 26 min). The final report read setup +29.3 ps at SS and hold -3.7 ps at FF. The ECO stage found no slew or capacitance miss, swapped 11 cells one step slower in threshold voltage, which took hold to 0.00 ps on the flow's parasitics, added no cell and wrote the database without a route.
+
+The sign-off and the project's own checks then ran on ``build/cqm_top/final.odb`` and the bank's ``6_final.odb``, the top's ``--record`` run at ``-j 12`` with the own checks beside it, as ``make signoff`` runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``signoff run signoff/cqm_top.toml --record -j 12``
+     - ``SIGNOFF PASS cqm_top: 29 passed``; drc on 363 of 1,815 windows
+     - 3,241 s
+   * - ``signoff run signoff/cqm_top.toml --release -j 12``
+     - ``SIGNOFF PASS cqm_top: 30 passed`` (``record`` 28 of 28)
+     - 2,955 s
+   * - ``vt_mix``
+     - SLVT 25.8% of the bank's 22,585 cells, 23.6% of the top's own 35,634, 25.5% of the whole 216,314
+     - 5 s
+   * - ``scan_shift``
+     - every flip-flop shifts on one of the bank's 4 chains and the top's 37
+     - 1,966 s
+   * - ``x_after_reset``
+     - every control output of both levels known under reset and after release
+     - 6 s
+   * - ``ir_sum``
+     - VDD 0.344 + 1.629 = 1.973%, VSS 0.508 + 1.443 = 1.951%, against 3%
+     - 0 s
+   * - ``flat_timing``
+     - func setup +9.3 ps at SS, hold +5.1 ps at FF; shift setup +308.2 ps at SS, hold +5.1 ps at FF; no unannotated driver
+     - 1,257 s
+   * - ``floorplan``
+     - channels 7.992 um below the spine and 9.960 to 10.008 um above it; the bank's checks as in release 1.1
+     - 19 s
+   * - ``pin_strip``
+     - the strip check fails on a strip that the bank's own M6 enters, as it must
+     - 9 s
+   * - ``leaf_split``
+     - the tree's leaf split run again at 30 um passes, and at the flow's 50 um fails as it must
+     - 2 s
+   * - ``insertion_delay``
+     - 7 groups and 8 bank pins at SS and FF (Kokand-CQM integration, Insertion delay)
+     - 185 s
+   * - ``handoff``
+     - ``make handoff handoff-bad``: 32 files listed in the manifest from the two ``--record`` runs' databases, both PASS, and every spoilt input failed as it must. The manifest names commit ``2c03b42-dirty``: the tree held the uncommitted record and document edits of this section, none of which the hand-off reads
+     - 2,451 s
+   * - ``chip_trial``
+     - ``make chip-trial chip-trial-bad``: both cores placed as in release 1.1, every pin on the chip's tracks, 209 bumps over each on the drop analysis's sites, no overlap; every spoilt case failed as it must (runs/chip_trial.rst)
+     - 5 s
+
+Against release 1.1 (top run 11), the top's recorded figures moved as follows (runs/signoff.csv): setup +29.324 ps at SS (+17.358), hold +4.863 ps at FF (+4.973), 307.35 mW (307.48), 5,468.1 um2 of own cells (5,536.5), 376,626 um of wire (415,277), 28,656 cells after synthesis (28,384), 41,041 timed endpoints (33,238) and 25 exceptions (26). The last two moved because the shift mode no longer holds ``scan_en`` by case analysis. The routed top has 35,634 own cells, 7,547 of them flip-flops, 1,229 clock buffers and 4,032 hold buffers (flow's final count). In the shift mode the worst setup of a path from ``scan_en`` is +4.713 ns at SS, into ``g_bank[0].u_credit_s5``'s scan flip-flops; no ``scan_en`` path is among the worst hold paths of the shift mode's reports, whose worst, +4.863 ps at FF, is the functional port path from ``crd_data[114]``. The clock slew at TT is 29.2 ps against 60, and the port skew of ``clk`` at SS 45.1 ps against 47.05. The top's drop rose from 1.547% to 1.629% on VDD and from 1.116% to 1.443% on VSS. The clock arrivals that the chip must meet moved by up to 15 ps (Kokand-CQM integration, Insertion delay).
+
+Every step above ran on a build made one stage at a time in one folder; the first top detailed route was cut off and run again from its global-route database. ``make signoff`` from a fresh clone, which would make the same build from the committed files, has not run for cd8e7f0.

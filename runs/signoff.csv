@@ -35,17 +35,17 @@ cqm_top,bench_latency_bank7_cycles,14
 cqm_top,bench_latency_max_cycles,14
 cqm_top,bench_latency_min_cycles,14
 cqm_top,bench_spread_credits_per_cycle,8
-cqm_top,cell_area_um2,5536.52
+cqm_top,cell_area_um2,5468.13
 cqm_top,core_area_um2,176362
 cqm_top,die_area_um2,177125
 cqm_top,excepted_endpoints,608
-cqm_top,exceptions,26
-cqm_top,hold_slack_ns,0.004973
+cqm_top,exceptions,25
+cqm_top,hold_slack_ns,0.004863
 cqm_top,latency_spread_cycles,0
 cqm_top,max_delays_ns,5.941
 cqm_top,period_ns,0.941
-cqm_top,power_mw,307.481
-cqm_top,setup_slack_ns,0.017358
-cqm_top,synth_cells,28384
-cqm_top,timed_endpoints,33238
-cqm_top,wire_length_um,415277
+cqm_top,power_mw,307.352
+cqm_top,setup_slack_ns,0.029324
+cqm_top,synth_cells,28656
+cqm_top,timed_endpoints,41041
+cqm_top,wire_length_um,376626
