@@ -283,7 +283,7 @@ Every bank figure is equal. The top's, from the ``--record`` runs (runs/signoff.
    * - Clock arrival, every clk register of the top, SS late mean
      - 424.4 ps
      - 459.3 ps
-     - The tree built on the new placement arrives about 35 ps later (top run 9: 457.6 ps); the cause was not analysed. The chip clocks its partitions to release 1.1's figures (integration manual, Clock insertion delay)
+     - The tree built on the new placement arrives about 35 ps later (top run 9: 457.6 ps); the cause was not analysed. The chip clocks its partitions to the figures of the build that it takes (Kokand-CQM integration, Insertion delay, which gives those of the build of cd8e7f0)
 
 Project's own checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +312,7 @@ All on this run's databases:
    * - ``leaf_split``
      - 27 splits, 789 leaves, farthest flip-flop 29.8 um from its leaf buffer at a reach of 30 um
    * - ``insertion_delay``
-     - the tables of the integration manual (Clock insertion delay); late mean at SS without the derate over the 411 clk port registers 439.5 ps
+     - the tables that the integration manual gave for release 1.1 (now those of the build of cd8e7f0); late mean at SS without the derate over the 411 clk port registers 439.5 ps
 
 Hand-off and chip trial
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,6 +403,6 @@ The sign-off and the project's own checks then ran on ``build/cqm_top/final.odb`
      - ``make chip-trial chip-trial-bad``: both cores placed as in release 1.1, every pin on the chip's tracks, 209 bumps over each on the drop analysis's sites, no overlap; every spoilt case failed as it must (runs/chip_trial.rst)
      - 5 s
 
-Against release 1.1 (top run 11), the top's recorded figures moved as follows (runs/signoff.csv): setup +29.324 ps at SS (+17.358), hold +4.863 ps at FF (+4.973), 307.35 mW (307.48), 5,468.1 um2 of own cells (5,536.5), 376,626 um of wire (415,277), 28,656 cells after synthesis (28,384), 41,041 timed endpoints (33,238) and 25 exceptions (26). The last two moved because the shift mode no longer holds ``scan_en`` by case analysis. The routed top has 35,634 own cells, 7,547 of them flip-flops, 1,229 clock buffers and 4,032 hold buffers (flow's final count). In the shift mode the worst setup of a path from ``scan_en`` is +4.713 ns at SS, into ``g_bank[0].u_credit_s5``'s scan flip-flops; no ``scan_en`` path is among the worst hold paths of the shift mode's reports, whose worst, +4.863 ps at FF, is the functional port path from ``crd_data[114]``. The clock slew at TT is 29.2 ps against 60, and the port skew of ``clk`` at SS 45.1 ps against 47.05. The top's drop rose from 1.547% to 1.629% on VDD and from 1.116% to 1.443% on VSS. The clock arrivals that the chip must meet moved by up to 15 ps (Kokand-CQM integration, Insertion delay).
+Both top runs count one check more than release 1.1's (28 and 29 passed): ``lock``, which a run in a fresh clone cannot judge, having no locked copy beside it, passed here. Against release 1.1 (top run 11), the top's recorded figures moved as follows (runs/signoff.csv): setup +29.324 ps at SS (+17.358), hold +4.863 ps at FF (+4.973), 307.35 mW (307.48), 5,468.1 um2 of own cells (5,536.5), 376,626 um of wire (415,277), 28,656 cells after synthesis (28,384), 41,041 timed endpoints (33,238) and 25 exceptions (26). The last two moved because the shift mode no longer holds ``scan_en`` by case analysis. The routed top has 35,634 own cells, 7,547 of them flip-flops, 1,229 clock buffers and 4,032 hold buffers (flow's final count). In the shift mode the worst setup of a path from ``scan_en`` is +4.713 ns at SS, into ``g_bank[0].u_credit_s5``'s scan flip-flops; no ``scan_en`` path is among the worst hold paths of the shift mode's reports, whose worst, +4.863 ps at FF, is the functional port path from ``crd_data[114]``. The clock slew at TT is 29.2 ps against 60, and the port skew of ``clk`` at SS 45.1 ps against 47.05. The top's drop rose from 1.547% to 1.629% on VDD and from 1.116% to 1.443% on VSS. The clock arrivals that the chip must meet moved by up to 15 ps (Kokand-CQM integration, Insertion delay).
 
 Every step above ran on a build made one stage at a time in one folder; the first top detailed route was cut off and run again from its global-route database. ``make signoff`` from a fresh clone, which would make the same build from the committed files, has not run for cd8e7f0.
